@@ -12,56 +12,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform_dir/padding.tcl
 set block [ord::get_db_block]
 
-# SUPPLY STRAP ENDS AT MACRO EDGES
-# The met4 straps stop 0.6 um short of the macro rows, under the macros'
-# met4 pins, and the pin stubs broke spacing to those ends (71 of the 87
-# router markers left in run R2). No rows lie in the 40 um keep-out, so
-# the last few microns carry no via, and each end is pulled back to
-# strap_clear from the edge.
-set strap_clear 4.0                        ;# um
-proc trim_strap_ends {block clear} {
-    set met4 [[[ord::get_db] getTech] findLayer met4]
-    set edges {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend edges [$inst getBBox] }
-    }
-    set reach [expr {round($clear * 1000)}]
-    set trimmed 0
-    foreach name {VDD VSS} {
-        foreach swire [[$block findNet $name] getSWires] {
-            set vias {}
-            foreach box [$swire getWires] {
-                if {[$box isVia]} { lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-            }
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $met4} continue
-                set x0 [$box xMin]
-                set y0 [$box yMin]
-                set x1 [$box xMax]
-                set y1 [$box yMax]
-                foreach edge $edges {
-                    if {$x1 <= [$edge xMin] || $x0 >= [$edge xMax]} continue
-                    if {$y1 < [$edge yMin] && $y1 > [$edge yMin] - $reach} { set y1 [expr {[$edge yMin] - $reach}] }
-                    if {$y0 > [$edge yMax] && $y0 < [$edge yMax] + $reach} { set y0 [expr {[$edge yMax] + $reach}] }
-                }
-                if {$y0 == [$box yMin] && $y1 == [$box yMax]} continue
-                set blocked 0
-                foreach via $vias {
-                    lassign $via vx0 vy0 vx1 vy1
-                    if {$vx1 > $x0 && $vx0 < $x1 && (($vy1 > $y1 && $vy0 < [$box yMax]) || ($vy0 < $y0 && $vy1 > [$box yMin]))} { set blocked 1 }
-                }
-                if {$blocked} continue
-                set type [$box getWireShapeType]
-                odb::dbSBox_destroy $box
-                odb::dbSBox_create $swire $met4 $x0 $y0 $x1 $y1 $type
-                incr trimmed
-            }
-        }
-    }
-    return $trimmed
-}
-puts "supply strap ends pulled back: [trim_strap_ends $block $strap_clear]"
-
 # EXTRACTED TIMING
 # The kit's rules from its calibre decks, maximum for ss and minimum for ff.
 # Each corner's SPEF is written and read back under its corner.
@@ -85,40 +35,99 @@ flush $report
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end > $report_dir/eco_before_endpoints.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_before_electrical.txt
 
-# REPAIR
-# Slew, load and timing on the extracted parasitics, inside an incremental
-# global route so that changed nets get guides.
-global_route -start_incremental
-
-# RESET DELAY FOR SHIFT MODE
-# With scan_mode high, presetn reaches its registers past the synchronizer,
-# and its input budget from the mean pclk arrival left the removal check
-# 0.78 ns short at ss and 0.28 ns at ff in shift mode (R1 sign-off run). The
-# flow repairs hold in func mode only, where this path has a 5 ns bound, so
-# one delay cell after the port serves every such register.
-insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets presetn] \
-    -buffer_name presetn_delay -net_name presetn_delayed
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-
-# Every signal wire is laid again from the guides. Reading back the routed
-# nets stopped the router with DRT-1010 (non-orthogonal wires) on run R2,
-# on nets whose stored paths are orthogonal, so the ECO keeps no wire.
-global_route -end_incremental -verbose
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# WIRES KEPT
+# A net keeps its routed wire when every pin on it is where it was, on the
+# same cell; the router then lays only the nets that the repair touched.
+# The wires of nets that the repair split or whose cells it moved or sized
+# are taken out, since a wire left on such a net stopped the router with
+# DRT-1010 (non-orthogonal wires) in the first ECO of run R2.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    lsort $pins
 }
-supply_connect
-detailed_route -droute_end_iter $droute_iterations -or_seed $droute_seed -verbose 1 \
-    -output_drc $report_dir/eco_violations.rpt
-puts $report "repair done, every signal net routed again"
-write_db $run_dir/5_3_eco.odb
+proc pin_snapshot {block} {
+    set snapshot {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        dict set snapshot [$net getName] [net_pins $net]
+    }
+    return $snapshot
+}
+proc drop_changed_wires {block snapshot} {
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set name [$net getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [net_pins $net]} continue
+        odb::dbWire_destroy $wire
+        incr dropped
+    }
+    return $dropped
+}
+proc drop_all_wires {block} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
+# REPAIR ROUNDS
+# Each round repairs slew, load, setup and hold on the extracted parasitics
+# inside an incremental global route, so that changed nets get guides, and
+# routes the changed nets. In run R3 one round with every net laid again
+# ended at -2.319 ns at ss where its estimate had said -0.725 ns, so a
+# second round repairs on the parasitics of the new routes. Should the
+# router stop on the kept wires, every signal wire is laid again.
+set eco_rounds 2
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set snapshot [pin_snapshot $block]
+    global_route -start_incremental
+    if {$round == 1} {
+        # RESET DELAY FOR SHIFT MODE
+        # With scan_mode high, presetn reaches its registers past the
+        # synchronizer, and its input budget from the mean pclk arrival left
+        # the removal check 0.78 ns short at ss and 0.28 ns at ff in shift
+        # mode (R1 sign-off run). The flow repairs hold in func mode only,
+        # where this path has a 5 ns bound, so one delay cell after the port
+        # serves every such register.
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [get_nets presetn] \
+            -buffer_name presetn_delay -net_name presetn_delayed
+    }
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement
+    global_route -end_incremental -verbose
+    set dropped [drop_changed_wires $block $snapshot]
+    puts $report "round $round: wires of $dropped nets taken out, [dict size $snapshot] kept before the repair"
+    supply_connect
+    if {[catch {
+        detailed_route -droute_end_iter $droute_iterations -or_seed $droute_seed -verbose 1 \
+            -output_drc $report_dir/eco_violations.rpt
+    } message]} {
+        puts $report "round $round: the router stopped on the kept wires ([lindex [split $message \n] 0]), every signal net routed again"
+        drop_all_wires $block
+        supply_connect
+        detailed_route -droute_end_iter $droute_iterations -or_seed $droute_seed -verbose 1 \
+            -output_drc $report_dir/eco_violations.rpt
+    }
+    write_db $run_dir/5_3_eco.odb
+    extract_corners
+    puts $report "after round $round"
+    slack_lines $report
+    flush $report
+    if {[sta::worst_slack_scene [sta::find_scene ss] max] >= 0 &&
+        [sta::worst_slack_scene [sta::find_scene ff] min] >= 0} break
+}
 
 # ANTENNAS
 # Rerouted long nets can break the ratio again. Each round adds diodes on the

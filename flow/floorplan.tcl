@@ -391,6 +391,73 @@ add_pdn_stripe -layer met4 -width $strap_width -pitch $strap_pitch -offset [expr
 add_pdn_connect -layers {met1 met4}
 pdngen
 
+# Where a macro's met4 geometry meets a strap, pdngen stops the strap 0.6 um
+# short of the macro edge, right under the macro's signal pins there. Their
+# access stubs then broke met4 spacing to the strap end: every router, DRC
+# and LVS marker left after routing in runs R2 and R3 sits at such an end.
+# Each of those ends is pulled back to strap_clear from the edge, in the
+# strap and in the block pin that pdngen made of it. Rows stop a keep-out
+# short of every macro, so no via lies in the part taken off.
+set clear [dbu $strap_clear]
+set ends 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set moved {}
+    foreach swire [$net getSWires] {
+        set vias {}
+        foreach box [$swire getWires] {
+            if {[$box isVia]} { lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $met4} continue
+            set old [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lassign $old x0 y0 x1 y1
+            foreach inst $all_macros {
+                set edge [$inst getBBox]
+                if {$x1 <= [$edge xMin] || $x0 >= [$edge xMax]} continue
+                if {$y1 <= [$edge yMin] && $y1 > [$edge yMin] - $clear} { set y1 [expr {[$edge yMin] - $clear}]; incr ends }
+                if {$y0 >= [$edge yMax] && $y0 < [$edge yMax] + $clear} { set y0 [expr {[$edge yMax] + $clear}]; incr ends }
+            }
+            if {$y0 == [lindex $old 1] && $y1 == [lindex $old 3]} continue
+            foreach via $vias {
+                lassign $via vx0 vy0 vx1 vy1
+                if {$vx1 > $x0 && $vx0 < $x1 && (($vy1 > $y1 && $vy0 < [lindex $old 3]) || ($vy0 < $y0 && $vy1 > [lindex $old 1]))} {
+                    error "$net_name strap at [expr {$x0 / 1e3}] um has a via within $strap_clear um of a macro edge"
+                }
+            }
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $met4 $x0 $y0 $x1 $y1 $type
+            dict set moved $old [list $x0 $y0 $x1 $y1]
+        }
+    }
+    # pdngen makes one block pin of all the straps of a net; it is made
+    # again with the shortened boxes.
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set hit 0
+            foreach pbox [$bpin getBoxes] {
+                set rect [list [$pbox xMin] [$pbox yMin] [$pbox xMax] [$pbox yMax]]
+                if {[$pbox getTechLayer] eq $met4 && [dict exists $moved $rect]} {
+                    set rect [dict get $moved $rect]
+                    dict unset moved [list [$pbox xMin] [$pbox yMin] [$pbox xMax] [$pbox yMax]]
+                    set hit 1
+                }
+                lappend boxes [list [$pbox getTechLayer] {*}$rect]
+            }
+            if {!$hit} continue
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach item $boxes { odb::dbBox_create $bpin {*}$item }
+            $bpin setPlacementStatus $status
+        }
+    }
+    if {[dict size $moved]} { error "$net_name: [dict size $moved] shortened straps have no block pin" }
+}
+puts "power grid: $ends strap ends pulled back to $strap_clear um from the macros"
+
 # Straps reach the keep-out edge; a met4 bridge continues each landing strap
 # through the channel and the opened obstruction onto the stripe's end.
 set bridges 0
