@@ -1937,6 +1937,12 @@ Power grid
   it through the keep-out channel and the opened obstruction onto the
   stripe's end: from the middle band for the rows, from both sides for the
   band macros, 24 bridges in all.
+- Where a macro's met4 geometry meets a strap, pdngen ends the strap 0.6 um
+  short of the macro, under the macro's signal pins. The floorplan pulls
+  each such end, 80 in all, back to 4 um from the edge (``strap_clear``),
+  in the strap and in the block pin, so that the pins' access stubs have
+  room; in runs R2 and R3 every router, DRC and LVS marker sat at such an
+  end.
 - ``global_connect`` ties VPWR, VPB and ``vccd1`` to VDD and VGND, VNB and
   ``vssd1`` to VSS. ``check_power_grid`` passes on both nets at the
   floorplan, and the floorplan stops if it fails.
