@@ -30,11 +30,23 @@ puts $report "after global route"
 slack_lines $report
 flush $report
 
+# TIMING REPAIR ON GLOBAL-ROUTE PARASITICS
+# Inside an incremental route, so that the nets of new and moved cells get
+# routes before the antenna repair reads them.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -verbose
+check_placement
+estimate_parasitics -global_routing
+puts $report "after timing repair"
+slack_lines $report
+flush $report
+
 # ANTENNAS
 # Diodes go in beside the pins without the padding, so they are legalized
-# again with the routes kept current. They come before the timing repair:
-# in run R2 the repair came first and the diodes' routes then left ss setup
-# at -3.742 ns (a placement buffer driving 861 fF with a 6.5 ns slew).
+# again with the routes kept current.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
 global_route -start_incremental
 detailed_placement
@@ -43,21 +55,6 @@ check_placement
 supply_connect
 estimate_parasitics -global_routing
 puts $report "after antenna repair"
-slack_lines $report
-flush $report
-
-# TIMING REPAIR ON GLOBAL-ROUTE PARASITICS
-# Inside an incremental route, so that the nets of new and moved cells get
-# routes.
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -verbose
-check_placement
-supply_connect
-estimate_parasitics -global_routing
-puts $report "after timing repair"
 slack_lines $report
 close $report
 write_db $run_dir/5_1_grt.odb
