@@ -23,7 +23,7 @@ KIT_SRAM = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_
              $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds \
              $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_*.lib))
 
-.PHONY: platform synth floorplan scan global_place place cts global_route detail_route eco finish gds ci-flow flow-check
+.PHONY: platform synth floorplan scan global_place place cts global_route detail_route eco finish gds views ci-flow flow-check
 
 platform:
 	@$(STAGE) platform "flow/platform.tcl flow/sram_openings.py $(FLOW_COMMON) $(KIT_LIB) $(KIT_LEF) $(KIT_SRAM)" \
@@ -72,6 +72,15 @@ finish: eco
 
 gds: finish
 	@$(STAGE) gds "flow/gds.sh $(FLOW_STAMPS)/finish $(KIT_SRAM)" "$(FLOW_RUN)/6_final.gds" flow/gds.sh
+
+# Hand-off views from the final database: the LEF abstract and pin order,
+# and for each corner its SPEF and Liberty timing model, a session each.
+VIEWS = abstract ss tt ff
+views: $(addprefix views-,$(VIEWS))
+views-%: gds
+	@$(STAGE) views_$* "flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_STAMPS)/finish" \
+	    "$(addprefix $(FLOW_RUN)/handoff/,$(if $(filter abstract,$*),btrx.lef btrx.pins,btrx_$*.lib btrx_$*.spef))" \
+	    env VIEW=$* $(OPENROAD) flow/views.tcl
 
 # The placed-design checks run on every invocation, in both modes.
 flow-check: global_place

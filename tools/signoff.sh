@@ -41,6 +41,7 @@ openroad_check() {
 
 # BUILD
 step build make gds FLOW_BUILD="$FLOW_BUILD"
+step views make views FLOW_BUILD="$FLOW_BUILD"
 
 # SIGN-OFF
 step signoff verdict "$logs/signoff.out" signoff run signoff/btrx.toml -D flow="$FLOW_BUILD"

@@ -37,7 +37,13 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A hand-off timing view (flow/views.tcl sets handoff_view) leaves the clock
+# ports undriven, since the model would count their driver into every arc.
+if {[info exists ::handoff_view]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_transition 1.5 [current_design]
 
