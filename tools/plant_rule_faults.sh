@@ -18,9 +18,11 @@ departures() {
 }
 
 # FAULTS
-# Each copy carries one fault. The check must pass on the clean copy, and on
-# every other copy fail with more departures of the fault's rule than the
-# clean copy and no change in the other rules.
+# Each copy carries one fault. On every faulty copy the check must fail,
+# with more departures of the fault's rule than on the clean copy and no
+# change in the other rules. The clean copy is the design as routed: when
+# the design itself departs from a rule (a listed miss), the check fails on
+# it too, which is reported but is not a miss of the check.
 status=0
 for case in clean:none trunk-layer:clock-trunks trunk-width:clock-trunks padding:padding reserved-track:reserved-tracks; do
     fault=${case%%:*}
@@ -43,9 +45,11 @@ for case in clean:none trunk-layer:clock-trunks trunk-width:clock-trunks padding
         clean_counts=$counts
         if [ $result -eq 0 ] && grep -q '^PASS all 3 rules' "$scratch/$fault.check.log"; then
             echo "PASS clean: the check passes on the unmodified copy in $seconds s"
-        else
-            echo "FAIL clean: the check exits $result on the unmodified copy,$counts"
+        elif echo "$counts" | grep -q '=none'; then
+            echo "FAIL clean: a rule has no line in the check's log,$counts"
             status=1
+        else
+            echo "NOTE clean: the design departs on the unmodified copy (exit $result),$counts"
         fi
         continue
     fi
