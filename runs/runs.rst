@@ -169,3 +169,55 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 89 router, 64 DRC, 5 LVS shorts, 305 antenna nets
      - 80,018 placed
      - route-r3.rst
+   * - R4
+     - 1bbfba5
+     - ``make signoff`` from a clean clone: GDS, sign-off and own checks
+     - -1.434 (global-route parasitics)
+     - -50.466
+     - +0.098 ff
+     - 0
+     - 105 router violations after the ECO (87 before)
+     - 80,018 placed, utilization 51.3%
+     - route-r4.rst
+   * - S-R4
+     - 1bbfba5
+     - full ``signoff run`` inside R4's ``make signoff``, SIGNOFF OPEN
+     - -2.319
+     - -95.1
+     - +0.047 (shift, ff)
+     - 0
+     - S-R3's figures: 89 router, 64 DRC, 5 LVS shorts, 305 antenna nets
+     - 80,018 placed
+     - route-r4.rst
+   * - T1
+     - 1c89ba4 (ECO), on R2's database, 4 threads
+     - trial ECO: kept wires refused (DRT-1010); round 1 and round 2
+     - -2.280 after round 1
+     - -92.675
+     - +0.098 ff
+     - 0
+     - 202 router markers after round 2's 24 passes
+     -
+     - route-r5.rst
+   * - R5
+     - cc8c57c (41ff3bb through the trees)
+     - ``make signoff`` through detailed routing; its ECO still running when
+       this record was written
+     - -4.214 (global route, after the antenna repair)
+     - -33.344
+     - -0.065 ff (global route)
+     - 0
+     - **0 router markers** at the detailed route, 107 antenna nets
+     - 79,308 placed
+     - route-r5.rst
+   * - S-R5a
+     - cc8c57c
+     - full ``signoff run`` on a GDS streamed from R5's detailed route
+       without the ECO
+     - -7.082
+     - -161.4
+     - -0.601 (shift removal, ss)
+     - 0
+     - **0 router, 0 DRC, LVS clean**, 107 antenna nets
+     - 79,308 placed
+     - route-r5.rst
