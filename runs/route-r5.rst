@@ -41,7 +41,23 @@ detailed route     3,491     **0 markers** (R2 and R4: 87), 107 antenna
 The first ECO of R5 stopped at 01:19 in the 13th pass of round 1's
 router, at 55 markers and ss setup -7.065 ns before repair: a kill sent
 by process name to a trial ECO on the same script matched it too. It
-started again at 02:04 from the unchanged detailed route.
+started again at 02:04 from the unchanged detailed route. Its round 1
+ended at 03:20 with the ECO stage's own extraction (the kit's calibre
+rules, as in sign-off):
+
+==========================  ==================  ==================
+after round 1               R4 (S-R4)           R5 (ECO report)
+==========================  ==================  ==================
+setup, ss                   -2.319 ns, TNS      **-1.550 ns, TNS
+                            -95.1 ns            -8.4 ns**
+hold, ss / ff               met                 +0.218 / +0.078 ns
+router markers              105                 **3** (met4 spacing
+                                                at two pins of
+                                                u_frame_0)
+==========================  ==================  ==================
+
+Round 2, the antenna rounds, fill, the GDS and the sign-off run were
+still to come when this record was written; they are not recorded here.
 
 Trial ECO on R2's database
 --------------------------

@@ -201,7 +201,8 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - route-r5.rst
    * - R5
      - cc8c57c (41ff3bb through the trees)
-     - ``make signoff`` through detailed routing; its ECO still running when
+     - ``make signoff`` through the ECO's round 1 (-1.550 ns at ss on the
+       ECO's extraction, 3 router markers); round 2 onward still running when
        this record was written
      - -4.214 (global route, after the antenna repair)
      - -33.344

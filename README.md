@@ -25,9 +25,11 @@ Its figures equal those of R2 and R3, which were made in steps.
 Run R5 moves the supply-strap ends back from the macro pins in the
 floorplan. Its detailed route has no router marker, and a sign-off run on
 a GDS streamed from it without the ECO (S-R5a) found no DRC marker and a
-clean LVS, against 64 and 5 shorts in S-R4. R5's ECO (a second repair
-round) was still running when these figures were written, so the GDS of
-record is R4's. The bench fails on EDR demodulation (see below).
+clean LVS, against 64 and 5 shorts in S-R4. The first round of R5's ECO
+left 3 router markers (105 in R4) and setup at -1.550 ns at ss on the
+ECO's own extraction (-2.319 ns in S-R4); its second round, GDS and
+sign-off were still running when these figures were written, so the GDS
+of record is R4's. The bench fails on EDR demodulation (see below).
 
 ## Targets and results
 
@@ -93,9 +95,10 @@ Open, each with its figure in `signoff/pending`:
   workload fails.
 - Setup at ss: -2.319 ns on 69 endpoints after the ECO (S-R4). The lanes
   and `u_capture` spread north and south of `u_capbuf`, and the worst
-  paths cross it on nets of 700 to 800 fF. R5's ECO adds a second repair
-  round on the parasitics of the rerouted nets; it has not yet finished a
-  run. Placement regions for the lanes are the next candidate.
+  paths cross it on nets of 700 to 800 fF. R5's ECO round 1 reached
+  -1.550 ns (TNS -8.4 ns) on its own extraction; its second repair round
+  on the parasitics of the rerouted nets has not yet finished a run.
+  Placement regions for the lanes are the next candidate.
 - Routing, DRC and LVS: S-R4 keeps 89 router markers, 64 DRC (m4.2) and
   5 LVS shorts where macro pins meet supply-strap ends. The floorplan now
   pulls those ends back (commit 41ff3bb), and R5's detailed route had
