@@ -185,8 +185,18 @@ proc repair_electrical {round} {
 # south edge, 740 um from its load (177 fF, 3.25 ns slew), where its setup
 # repair had seen no violation (run E1). Resizing leaves the cells where
 # they are, so the routes after it are close to what the repair estimated.
+# REPAIR SLEW AFTER THE DIODES
+# From round 5 on, the rounds that follow antenna rounds, the repair aims
+# at eco_repair_slew instead of the limit of 1.5 ns: the diodes that the
+# next antenna rounds add load the nets again, and in R11 they took 9 slew
+# pins over the limit after round 5 to 40 (up to 1.645 ns on
+# u_state_2 din0[1], a net with 60 diodes). The judgement between rounds
+# stays at the limit.
+set eco_repair_slew 1.40
+set eco_limit_slew 1.50
 proc eco_repair {round} {
-    global setup_margin hold_margin
+    global setup_margin hold_margin eco_repair_slew eco_limit_slew
+    if {$round >= 5} { set_max_transition $eco_repair_slew [current_design] }
     repair_electrical $round
     if {$round == 1} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -195,6 +205,7 @@ proc eco_repair {round} {
             -skip_buffering -skip_gate_cloning -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $hold_margin
+    if {$round >= 5} { set_max_transition $eco_limit_slew [current_design] }
     detailed_placement
     check_placement
 }
@@ -224,6 +235,7 @@ proc eco_round {round report} {
         catch { global_route -end_incremental -verbose }
         set applied 0
     }
+    if {$round >= 5} { set_max_transition $::eco_limit_slew [current_design] }
     eco_route
     write_db $run_dir/5_3_eco.odb
     extract_corners
@@ -325,14 +337,27 @@ proc antenna_rounds {first last report} {
 }
 set antenna_faults [antenna_rounds 1 3 $report]
 
-# LAST ROUND
-# The diodes load their nets. If timing or slew fails after them, one more
-# resizing round runs, and its new routes get up to two more antenna rounds.
+# LAST ROUNDS
+# The diodes load their nets, and a diode that the legalizer cannot place
+# beside its pin lengthens its net: in R11 a diode on the 50 um net from
+# u_frame_0 dout1[29] to its pin buffer went 172 um away in the crowded
+# row over the macro (45.9 fF against 27.6). So while timing, slew, load
+# or antennas fail, a resizing round (with the pin buffers of round 1 for
+# SRAM outputs, which then take the far diode as their load) and up to two
+# antenna rounds on its routes follow each other, up to round 7. R11 ran
+# one such pair and ended with 40 slew and 8 load pins over their limits.
 extract_corners
-if {![eco_clean]} {
-    eco_round 5 $report
-    set antenna_faults [antenna_rounds 4 5 $report]
+set antenna_round 3
+for {set round 5} {$round <= 7 && (![eco_clean] || $antenna_faults)} {incr round} {
+    eco_round $round $report
+    set first [expr {$antenna_round + 1}]
+    set antenna_round [expr {$antenna_round + 2}]
+    set antenna_faults [antenna_rounds $first $antenna_round $report]
     extract_corners
+    puts $report "after round $round and its antenna rounds"
+    slack_lines $report
+    electrical_line $report
+    flush $report
 }
 puts $report "after the ECO: antenna faults $antenna_faults"
 slack_lines $report
