@@ -4,6 +4,36 @@ proc dbu {value} { expr {round($value * 1000)} }
 
 proc box_rect {box} { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }
 
+# pdngen makes one block pin of all the straps of a net, so when straps
+# change, the pin is made again with the changed boxes. moved maps each old
+# met4 rectangle to its new one.
+proc move_strap_pins {net moved} {
+    set met4 [[ord::get_db_tech] findLayer met4]
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set hit 0
+            foreach pbox [$bpin getBoxes] {
+                set rect [box_rect $pbox]
+                if {[$pbox getTechLayer] eq $met4 && [dict exists $moved $rect]} {
+                    set old $rect
+                    set rect [dict get $moved $old]
+                    dict unset moved $old
+                    set hit 1
+                }
+                lappend boxes [list [$pbox getTechLayer] {*}$rect]
+            }
+            if {!$hit} continue
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach item $boxes { odb::dbBox_create $bpin {*}$item }
+            $bpin setPlacementStatus $status
+        }
+    }
+    if {[dict size $moved]} { error "[$net getName]: [dict size $moved] changed straps have no block pin" }
+}
+
 # Parts of {low high} spans outside low..high
 proc cut_span {spans low high} {
     set kept {}
@@ -525,33 +555,43 @@ foreach net_name {VDD VSS} {
         }
     }
 
-    # pdngen makes one block pin of all the straps of a net, so the pin is
-    # made again with the shortened boxes.
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            set boxes {}
-            set hit 0
-            foreach pbox [$bpin getBoxes] {
-                set rect [box_rect $pbox]
-                if {[$pbox getTechLayer] eq $met4 && [dict exists $moved $rect]} {
-                    set old $rect
-                    set rect [dict get $moved $old]
-                    dict unset moved $old
-                    set hit 1
-                }
-                lappend boxes [list [$pbox getTechLayer] {*}$rect]
-            }
-            if {!$hit} continue
-            set status [$bpin getPlacementStatus]
-            odb::dbBPin_destroy $bpin
-            set bpin [odb::dbBPin_create $bterm]
-            foreach item $boxes { odb::dbBox_create $bpin {*}$item }
-            $bpin setPlacementStatus $status
-        }
-    }
-    if {[dict size $moved]} { error "$net_name: [dict size $moved] shortened straps have no block pin" }
+    move_strap_pins $net $moved
 }
 puts "power grid: $ends strap ends pulled back to $strap_clear um from the macros"
+
+# STRAPS ACROSS THE DIE MARGIN
+# pdngen ends the straps at the core edge, 40.8 um inside the die, so the
+# chip's met5 straps over the margin find no supply pin there: in S-R11 the
+# row over u_state_0, 570 um long, was fed only through its met1 rails from
+# the west and dropped 3.013 % of VDD at its east end (the limit is 3 %),
+# under the chip's VDD met5 strap at y = 1720 um that ended 1.6 um past the
+# straps. Every strap that meets the north or south core edge goes on to
+# strap_edge_gap from the die edge, which leaves the port pins there their
+# access, and becomes a longer block pin.
+set north_end [expr {[$die yMax] - [dbu $strap_edge_gap]}]
+set south_end [expr {[$die yMin] + [dbu $strap_edge_gap]}]
+set extended 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set moved {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $met4} continue
+            set old [box_rect $box]
+            lassign $old x0 y0 x1 y1
+            if {$y1 >= [$core yMax]} { set y1 $north_end }
+            if {$y0 <= [$core yMin]} { set y0 $south_end }
+            if {$y0 == [lindex $old 1] && $y1 == [lindex $old 3]} continue
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $met4 $x0 $y0 $x1 $y1 $type
+            dict set moved $old [list $x0 $y0 $x1 $y1]
+            incr extended
+        }
+    }
+    move_strap_pins $net $moved
+}
+puts "power grid: $extended straps continued to $strap_edge_gap um from the north or south die edge"
 
 # Straps reach the keep-out edge; a met4 bridge continues each landing strap
 # through the channel and the opened obstruction onto the stripe's end.

@@ -66,6 +66,7 @@ set stub_length 2.0                        ;# left open at a macro edge for a pi
 set strap_width 1.6
 set strap_pitch 58.88                      ;# 16 reserved periods, for each net
 set strap_clear 4.0                        ;# um from a strap end to the macro edge it faces
+set strap_edge_gap 10.0                    ;# um from a strap end to the north or south die edge
 set rail_width 0.48
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
