@@ -2627,6 +2627,15 @@ Power grid
   in the strap and in the block pin, so that the pins' access stubs have
   room; in runs R2 and R3 every router, DRC and LVS marker sat at such an
   end.
+- Every strap that meets the north or south core edge goes on across the
+  die margin to 10 um from the die edge (``strap_edge_gap``), in the strap
+  and in the block pin, 166 strap ends in all. pdngen ends them at the core
+  edge, 40.8 um inside the die, and there the chip's met5 straps over the
+  margin found no pin: in S-R11 the single row over ``u_state_0``, 570 um
+  long, was fed only through its met1 rails from the west and dropped
+  3.013% of VDD at its east end, under the VDD met5 strap at y = 1,720 um
+  that passed 1.6 um beyond the straps' ends. The 10 um left at the die
+  edge keep the north and south port pins' access clear of the straps.
 - ``global_connect`` ties VPWR, VPB and ``vccd1`` to VDD and VGND, VNB and
   ``vssd1`` to VSS. ``check_power_grid`` passes on both nets at the
   floorplan, and the floorplan stops if it fails.
@@ -2675,8 +2684,12 @@ straps.
 
 ``tools/ir_sources.tcl`` finds the pins by query and writes
 ``signoff/btrx.sources.toml``, which the sign-off configuration includes.
-On the floorplan of IR-E1 it gives 197 VDD and 218 VSS points, and leaves
-84 VDD and 75 VSS stubs without one. ``make ir-sources`` writes the file
+On the floorplan of IR-E1 it gave 197 VDD and 218 VSS points, and left
+84 VDD and 75 VSS stubs without one. With the straps continued across the
+die margin (floorplan of commit 7a2c897), the VDD strap at y = 1,720 um and
+the VSS strap at y = 40 um land on every strap that reaches the north or
+south edge: 241 VDD and 262 VSS points, and 48 VDD and 45 VSS pieces of at
+most 44.14 um without one. ``make ir-sources`` writes the file
 again from the final database, and ``make signoff`` fails when the
 committed file differs from it. A different lattice from the chip means
 new constants in the script and a new file.
