@@ -282,6 +282,30 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRC, LVS clean, 0 antenna nets
      - 65,910
      - route-r11.rst
+   * - E2
+     - fc10847 (ECO), on R11's build, stages to detailed route as R8
+     - ECO only: resizing and antenna rounds alternating from round 5,
+       repair to 1.40 ns; stopped in antenna round 7 (DPL-0036) with
+       2 / 4 slew / load pins after round 6 and 2 antenna nets
+     - +0.137 (ECO)
+     - 0
+     - +0.101 ff
+     -
+     -
+     -
+     - eco-e2.rst
+   * - R12
+     - 7a2c897, from an empty build folder
+     - ``make signoff``: supply straps across the die margin, ECO with
+       alternating rounds (stopped in antenna round 5, DPL-0036), fill,
+       GDS, views, sign-off S-R12 and the own checks
+     - +0.118 (S-R12)
+     - 0
+     - met in both modes
+     - 0
+     - 0 DRC, LVS clean, 6 antenna nets
+     - 65,910
+     - route-r12.rst
    * - T1
      - 1c89ba4 (ECO), on R2's database, 4 threads
      - trial ECO: kept wires refused (DRT-1010); round 1 and round 2

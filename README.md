@@ -17,14 +17,38 @@ clock.
 ## Release 1.0
 
 Release 1.0 is the routed block of run R11: `make signoff` on a clean clone
-of commit e17873a. This commit has the same RTL, flow and checks except the
-floorplan script, whose rewrite writes a byte-identical floorplan database
-on the same netlist (commit b240050, checked on R8's netlist), and the port
-check's parasitics in `tools/signoff.sh` (commit 226f741, below); later
-commits add run records, `runs/signoff.csv`, the README, the integration
-notes and `signoff/pending`. The run's record is `runs/route-r11.rst`, its
-figures are in `runs/signoff.csv`, and its views come from `make views`
-(below).
+of commit e17873a, released at commit 559010d. That commit has the same
+RTL, flow and checks as R11's except the floorplan script, whose rewrite
+writes a byte-identical floorplan database on the same netlist (commit
+b240050), and the port check's parasitics in `tools/signoff.sh` (commit
+226f741); the later commits up to it add run records, `runs/signoff.csv`,
+the README, the integration notes and `signoff/pending`. The run's record
+is `runs/route-r11.rst`, its figures are in `runs/signoff.csv`, and its
+views come from `make views` (below). The figures, the picture and the
+targets table below are R11's.
+
+Since the release, main's flow has moved on, and run R12 (`make signoff`
+of commit 7a2c897 from an empty build folder) is its latest closing run,
+recorded in `runs/route-r12.rst`. Its changes: the supply straps continue
+across the die margin so that the chip's met5 straps feed the rows over
+the top macros, and the ECO alternates resizing and antenna rounds. S-R12
+against S-R11:
+
+| class | S-R11 (release) | S-R12 (main's flow) |
+|---|---|---|
+| setup, func, ss / tt / ff | +0.073 / +2.804 / +3.245 ns | +0.118 / +2.814 / +3.245 ns |
+| hold, func, ss / tt / ff | +0.367 / +0.176 / +0.099 ns | +0.438 / +0.165 / +0.101 ns |
+| static IR drop, VDD / VSS | 3.013 % (over) / 2.430 % | 2.757 % / 2.429 %, both met |
+| slew pins over, ss | 40, up to 1.645 ns | 3, up to 1.749 ns |
+| load pins over, ss | 8, up to 45.9 fF | 9, up to 64.7 fF (SRAM outputs) |
+| antenna nets | 0 | 6 (the ECO's last antenna round could not place its diodes) |
+| `clk` port-register skew, func, ss | 0.485 ns | 0.521 ns, over the 0.5 ns limit |
+| router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
+| rules (own check): trunk shapes, reserved-track shapes | 2,419, 2 | 2,212, 2 |
+
+Neither run is signed off. R12 closes the IR drop and most of the slew
+pins, and opens antenna and one port-register skew, so the release stays
+at R11 until a run closes more than it opens.
 
 The design is **not signed off**. Only SIGNOFF PASS of `signoff run
 signoff/btrx.toml` is signed off. S-R11, the sign-off run of R11, passes
@@ -32,7 +56,8 @@ size, structure, placement, crossings, grid, equivalence of the netlists,
 rtl, design, macros, parasitics, corners, exceptions, clocks, constraints,
 SDC, routing, power, LVS, DRC and goals, meets every setup, hold, recovery
 and removal check in both modes at every corner, and leaves no net over
-the antenna ratio. Open, as `signoff/pending` lists:
+the antenna ratio. Open in the release (`signoff/pending` of commit 559010d;
+on main the file lists the rows of S-R12):
 
 | open item | figure (S-R11 or R11) | cause |
 |---|---|---|
@@ -107,23 +132,37 @@ Closed with the closing run (R11):
 - Function as before: eleven of twelve bench runs pass, and the workload
   passes at gate level.
 
+Closed on main's flow since the release (run R12, from an empty build):
+
+- Static IR drop on both rails: the supply straps continue across the die
+  margin to 10 um from the north and south die edges, so the chip's met5
+  straps there land on them (241 VDD and 262 VSS feed points against 197
+  and 218), and the VDD drop fell from 3.013 % to 2.757 %.
+- The ECO alternates resizing rounds, which repair slew to 1.40 ns, with
+  antenna rounds while anything fails, up to round 7: 3 slew pins at ss
+  remain against 40 in S-R11 (run E2 tried it on R11's routes first).
+
 Open:
 
 - The packets case (W2), and with it coverage and mutants.
-- Electrical: the last antenna rounds' diodes need a resizing round after
-  them, in a loop that ends only when both are clean.
-- IR drop on VDD at the north-east corner's top row, 0.013 points over the
-  3 % limit.
-- The rule check's trunk shapes and the utilization, as listed.
-- In R11 the port check (`tools/check_ports.tcl`) read the ss SPEF for its
-  ff rows too, since `tools/signoff.sh` handed it one file, so its ff mean
-  arrivals (1.200 ns on `clk`) used max-RC parasitics, and without sign-off's
-  SPEF it would have fallen back to a placement estimate. The script now
-  hands it both corners' SPEF, and a missing one fails the step. Run
-  directly on R11's database with that setting, the check passes and gives
-  sign-off's ff means (1.117 ns on `clk`, 0.816 ns on `pclk`), and with
-  the ff file missing it stops with an error; a full `make signoff` has not
-  run it yet.
+- Electrical: after three ECO attempts (R9, R11, R12) S-R12 leaves 3 slew
+  pins at ss (up to 1.749 ns in `u_fft/u_engine_b`) and 9 load pins, SRAM
+  outputs up to 64.7 fF against 27.6, where the legalizer put the pin's
+  buffer or diode far from the pin in the crowded rows beside the macros.
+- Antenna (main's flow, S-R12): 6 nets, mostly scan-data nets into the
+  read registers beside the filter-bank SRAMs; the ECO's antenna round 5
+  could not legalize its diodes there (DPL-0036) and the stage kept round 4
+  (runs R12 and E2 stopped the same way).
+- `clk` port-register skew in func mode at ss (main's flow, S-R12): 0.521 ns
+  against 0.5, a `u_capbuf` read register; not yet traced.
+- IR drop: closed on main's flow (S-R12: VDD 2.757 %, VSS 2.429 %), open in
+  the release (S-R11: VDD 3.013 %).
+- The rule check's trunk shapes (2,212 in R12) and reserved-track shapes
+  (2), and the utilization, as listed.
+- The port check now gets both corners' SPEF from `tools/signoff.sh` and
+  fails when one is missing (commit 226f741); in R12's `make signoff` it
+  passed on them. In R11 it had read the ss SPEF for its ff rows too (ff
+  mean arrival 1.200 ns on `clk` against sign-off's 1.117).
 
 ## Building and testing
 
