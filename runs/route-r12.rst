@@ -129,3 +129,30 @@ antenna round 4 (section above).
 
 Own checks
 ----------
+
+``make signoff`` ran its steps in order and ended with 11 passed and 2
+failed (sign-off and rules), at about 5 hours 6 minutes from the empty
+folder:
+
+- build, views, ir-sources (the committed feed points equal those written
+  from the final database), views-check (11 passed, each planted fault
+  caught), scan-shift, reset-sim, rule-faults, sim-faults, flow-faults and
+  ir-sources-fault passed.
+- ports passed in func mode, on sign-off's ss and ff SPEF.
+- rules failed on 2 of 3 rules: 2,212 clock-trunk shapes on met1 and met2
+  more than 2 um from their pins on 252 trunk nets (2,419 in R11), and 2
+  met4 wires on reserved tracks at the north edge of ``u_hist_2``
+  (``macro_dout0[6]`` on the track at 342.70 um and ``net9511`` on the
+  track at 107.18 um); padding holds. Utilization 53.5 % of the core less
+  the macros and channels.
+- signoff: SIGNOFF FAIL as above.
+
+With ``signoff/pending`` renewed to these figures, ``signoff run --only
+antenna,clocks,electrical`` on R12's build reports all three OPEN.
+
+R12 is not the release: it closes the IR drop and most slew pins and opens
+antenna and one port-register skew against S-R11. Next: an antenna round
+whose diodes cannot be legalized should let the stage go on to the
+resizing round instead of ending it, long nets to SRAM inputs whose driver
+cannot grow need a repeater clear of the macros, and the pin buffer of an
+SRAM output must stay beside its pin.
