@@ -156,3 +156,7 @@ whose diodes cannot be legalized should let the stage go on to the
 resizing round instead of ending it, long nets to SRAM inputs whose driver
 cannot grow need a repeater clear of the macros, and the pin buffer of an
 SRAM output must stay beside its pin.
+
+The routed layout of R12, cells coloured by unit, is
+``doc/images/route-r12-units.png``, drawn by ``tools/picture.tcl`` with
+``PICTURE_UNITS=1`` from R12's final database. The placement equals R11's.
