@@ -29,7 +29,8 @@ targets table below are R11's.
 
 Since the release, main's flow has moved on, and run R12 (`make signoff`
 of commit 7a2c897 from an empty build folder) is its latest closing run,
-recorded in `runs/route-r12.rst`. Its changes: the supply straps continue
+recorded in `runs/route-r12.rst` with its layout picture
+(`doc/images/route-r12-units.png`). Its changes: the supply straps continue
 across the die margin so that the chip's met5 straps feed the rows over
 the top macros, and the ECO alternates resizing and antenna rounds. S-R12
 against S-R11:
