@@ -12,7 +12,7 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Routed layout of the closing run R11, cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey](doc/images/route-r11-units.png)
+![Routed layout of the latest run R12 (main's flow, commit 7a2c897), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's layout of R11 is doc/images/route-r11-units.png](doc/images/route-r12-units.png)
 
 ## Release 1.0
 
@@ -24,13 +24,15 @@ b240050), and the port check's parasitics in `tools/signoff.sh` (commit
 226f741); the later commits up to it add run records, `runs/signoff.csv`,
 the README, the integration notes and `signoff/pending`. The run's record
 is `runs/route-r11.rst`, its figures are in `runs/signoff.csv`, and its
-views come from `make views` (below). The figures, the picture and the
-targets table below are R11's.
+views come from `make views` (below); its layout picture is
+`doc/images/route-r11-units.png`. The figures and the targets table below
+are R11's; the picture at the top is R12's, the latest layout, whose
+placement equals R11's.
 
 Since the release, main's flow has moved on, and run R12 (`make signoff`
 of commit 7a2c897 from an empty build folder) is its latest closing run,
-recorded in `runs/route-r12.rst` with its layout picture
-(`doc/images/route-r12-units.png`). Its changes: the supply straps continue
+recorded in `runs/route-r12.rst` with its layout picture (at the top).
+Its changes: the supply straps continue
 across the die margin so that the chip's met5 straps feed the rows over
 the top macros, and the ECO alternates resizing and antenna rounds. S-R12
 against S-R11:
