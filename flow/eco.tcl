@@ -264,6 +264,69 @@ foreach port {presetn rst_n} {
         -buffer_name ${port}_delay -net_name ${port}_delayed
 }
 
+# SLOW TRUNKS
+# A clock buffer above the leaves whose output slew at ss exceeds
+# trunk_split_slew gets a copy on the same input, which takes the half of
+# its loads on the far side of their longer spread, as the clock tree stage
+# does for wide leaves. In S-R12 the capture buffer's read registers came
+# 0.521 ns after the mean clk arrival (bound 0.5), behind
+# clkbuf_7_65__f_clk_regs, a buf_16 driving 10 branch buffers at 0.673 ns
+# slew on R12's routes, whose leaves then took 0.45 ns. Above 0.6 ns on
+# those routes stood five trunks: clkbuf_7_65 and clkbuf_7_64 (0.610 ns)
+# over the capture registers, the next of the register tree being 0.532
+# ns; the macro tree's clkbuf_leaf_3_clk (0.716 ns) over the capture
+# buffer's clock pin; and the two gated pclk trunks of the configuration
+# copy and snapshot (0.847 and 0.708 ns). The round's own repair then
+# times the new tree, and every net is routed again.
+set trunk_split_slew 0.60
+proc split_slow_trunks {block report} {
+    global trunk_split_slew
+    set slow {}
+    dict for {net kind} [clock_nets $block {clk pclk}] {
+        if {$kind ne "trunk"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+        lassign [clock_loads $net] buffers sinks
+        if {[llength $sinks] || [llength $buffers] < 2} continue
+        set slew [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
+        if {$slew > $trunk_split_slew} { lappend slow [list $net [$driver getInst] $buffers $slew] }
+    }
+    foreach item $slow {
+        lassign $item net driver buffers slew
+        set spots [lmap buffer $buffers {
+            set box [$buffer getBBox]
+            list [$buffer findITerm A] [$box xMin] [$box yMin]
+        }]
+        set xs [lsort -integer [lmap spot $spots {lindex $spot 1}]]
+        set ys [lsort -integer [lmap spot $spots {lindex $spot 2}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set far [lrange [lsort -integer -index $axis $spots] [expr {[llength $spots] / 2}] end]
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_eco_split]
+        set half [odb::dbNet_create $block [$net getName]_eco_split]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm X] connect $half
+        set x 0
+        set y 0
+        foreach spot $far {
+            lassign $spot iterm sx sy
+            $iterm disconnect
+            $iterm connect $half
+            incr x $sx
+            incr y $sy
+        }
+        lassign [core_spot $block [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] cx cy
+        $copy setLocation [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]
+        $copy setPlacementStatus PLACED
+        puts $report [format "slow trunk %s: %.3f ns at ss, %d of %d branches to %s" \
+            [$net getName] $slew [llength $far] [llength $buffers] [$copy getName]]
+    }
+    apply_trunk_rule $block
+    foreach line [pull_into_rows $block] { puts $report "  pulled into the rows: $line" }
+    flush $report
+    return [llength $slow]
+}
+split_slow_trunks $block $report
+
 eco_repair 1
 global_route -end_incremental -verbose
 drop_all_wires $block
@@ -304,16 +367,31 @@ for {set round 2} {$round <= 4 && ![eco_clean]} {incr round} {
 # E1), where 4 nets were still over the ratio, so a third round may run; in
 # R7 the legalization of 484 nets' diodes failed (DPL-0036). A placement
 # that fails its check after the rounds is reported, and the rules check
-# and sign-off judge the database as it is. A round whose
-# diodes cannot be placed (legalization failed with DPL-0036 in run R3)
-# leaves the database as it was written before it.
+# and sign-off judge the database as it is.
+# DIODES WITHOUT A SITE
+# The antenna repair legalizes its diodes itself, and where no free site
+# lies within its reach it fails (DPL-0036) with the diodes inserted: in
+# R12's antenna round 5 five diodes of one net in the two rows over
+# u_frame_0, while the round's other diodes had their sites. Those diodes
+# are taken out, the rest stay, and the round goes on, so that the
+# resizing round after it still runs (in R12 the stage ended there). Any
+# other failure leaves the database as it was written before the round.
+proc repair_antennas_placed {round report} {
+    global antenna_diode antenna_margin
+    if {![catch { tee -variable messages [list repair_antennas $antenna_diode -ratio_margin $antenna_margin] } message]} return
+    set failed [lmap {line name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $messages] {set name}]
+    if {$message ne "DPL-0036" || ![llength $failed]} { error $message }
+    set block [ord::get_db_block]
+    foreach name $failed { odb::dbInst_destroy [$block findInst $name] }
+    puts $report "antenna round $round: [llength $failed] diodes without a site taken out ([join $failed {, }])"
+}
 proc antenna_rounds {first last report} {
-    global antenna_diode antenna_margin report_dir run_dir
+    global report_dir run_dir
     set faults [check_antennas -report_file $report_dir/eco_antenna_[expr {$first - 1}].rpt]
     puts $report "before antenna round $first: $faults antenna nets"
     for {set round $first} {$round <= $last && $faults} {incr round} {
         if {[catch {
-            repair_antennas $antenna_diode -ratio_margin $antenna_margin
+            repair_antennas_placed $round $report
             global_route -start_incremental
             if {[catch { detailed_placement } message]} {
                 puts $report "antenna round $round: diodes left where placed, $message"
