@@ -2277,9 +2277,10 @@ Utilization is the standard-cell area after scan (every flop counted as its
 scan twin, without taps, fill or padding) over the core less the macros and
 their 40 um keep-out channels. The core was sized for 45 % with the first
 arrangement, two rows flush with the north and south edges, and is fixed
-since the RTL freeze. The arrangement below keeps the macros 10.88 um off
-those edges, so their channels take 44,000 um2 more of the core, and the
-same netlist starts at 45.9 %. Without ``core_size`` the script would size
+since the RTL freeze. The arrangement below keeps the macros about 18 um off
+those edges, so their channels take more of the core: the current netlist
+starts at 47.8 % (47.0 % with the macros 11 um off, as up to run R12).
+Without ``core_size`` the script would size
 the core as before: the width from the 1.5 to 1 aspect, rounded so that the
 stack stands on the strap lattice at the east edge, and the height from the
 utilization.
@@ -2289,18 +2290,16 @@ utilization.
 
    * - figure
      - value
-   * - cells as synthesized
-     - 63,860 (750,985 um2), 10,633 flops
+   * - cell area as synthesized
+     - 764,199 um2
    * - cell area with scan flops
-     - 817,889 um2
-   * - padded area with scan flops
-     - 864,862 um2 (padding adds 5.7 %)
+     - 838,498 um2
    * - core
      - 2,567.72 x 1,675.52 um (aspect 1.532)
    * - free area (core less macros and channels)
-     - 1,782,322 um2 (1,826,293 um2 with the first arrangement)
+     - 1,755,346 um2 (1,782,322 um2 with the macros 11 um off the edges)
    * - utilization
-     - 45.9 % (44.8 %)
+     - 47.8 % (47.0 %)
    * - die
      - 2,648.68 x 1,757.12 um
 
@@ -2408,15 +2407,20 @@ and places them by coordinates from these rules.
   take the first two, and the third holds ``u_frame_0`` at the top,
   ``u_frame_1`` in the band and ``u_capbuf`` at the bottom. The gaps
   between the columns line up from south to north.
-- The lowest and highest macro of each column stand 10.88 um (four rows)
-  from the south and north core edges, not flush with them. Every SRAM
-  used here has data pins on both horizontal edges (the history banks read
-  on both ports, the others write on one and read on the other), so each
-  edge needs rows for its read registers or for the logic that drives it.
-  Flush with the edge, the far edge's read registers stood up to 700 um from
-  their pins in run R4.
+- The lowest and highest macro of each column stand at least 16.32 um
+  (six rows) from the south and north core edges, 17.90 and 18.12 um after
+  the snap below, not flush with them. Every SRAM used here has data pins
+  on both horizontal edges (the history banks read on both ports, the
+  others write on one and read on the other), so each edge needs rows for
+  its read registers or for the logic that drives it. Flush with the edge,
+  the far edge's read registers stood up to 700 um from their pins in run
+  R4. With 10.88 um, up to run R12, only two rows were left over those
+  macros after the halo. They held the read registers, the pin buffers,
+  the clock leaves and the antenna diodes, were full after the
+  ECO, and its pin buffers and diodes landed up to 265 um from their pins.
+  Four rows take them at 29 to 41 % after the global route (run P7).
 - The state macros stand in one stack on the last lattice column that fits
-  at the east edge (x = 2,101.41 um, 27 um from the edge), from 10.88 um
+  at the east edge (x = 2,101.41 um, 27 um from the edge), from 16.32 um
   under the north edge downwards, with one shared keep-out channel (44.1 um
   after the snap below) between neighbours. The lane region lies west of the
   stack and takes the channels round the state macros, so it borders the
@@ -2557,7 +2561,7 @@ Each interface takes the longest stretch of its edge with no macro within
 two keep-out channels of that edge in front of it, and its pins are spread
 evenly over the middle of that stretch, at most three tracks apart, on the
 layer's tracks and never on a reserved met4 track. A pin in front of a
-macro 10.88 um from the edge would have no room for its buffer.
+macro 18 um from the edge would have no room for its buffer.
 
 .. list-table::
    :header-rows: 1
@@ -2818,7 +2822,7 @@ placed database and the flow's settings to the targets of this section:
 
 - the utilization within 3 points of 45 %;
 - every macro upright or mirrored, and no macro edge with data pins within
-  10.88 um of the north or south core edge;
+  16.32 um of the north or south core edge;
 - partial blockages at the channel density over every channel (on the
   global placement's database; placement removes them later), no cell
   within 5 um of a macro, and the cells in each macro's channel ring at

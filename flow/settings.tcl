@@ -46,7 +46,7 @@ set macro_columns {
     {u_capbuf u_frame_1 u_frame_0}
 }
 set macro_stack {u_state_2 u_state_1 u_state_0}
-set edge_gap 10.88                         ;# um from the north or south core edge to a macro: four rows, two for read registers
+set edge_gap 16.32                         ;# um from the north or south core edge to a macro: four rows over it after the halo
 set macro_halo 5.0                         ;# rows stop this far from a macro
 set channel_density 30                     ;# percent, in the keep-out channels
 set read_register_rows 2                   ;# rows beside a data edge that hold its read registers

@@ -610,6 +610,17 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRC, LVS clean, 144 antenna nets
      - 65,910
      - route-r8.rst
+   * - P7
+     - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
+     - global route with four rows over the edge macros (two in R12);
+       detailed route, ECO and sign-off not run
+     - -0.201 after the antenna repair (+0.125 after placement)
+     - -1.450
+     - +0.357 ss, +0.097 ff
+     - 0
+     - not run
+     - utilization 49.3 %
+     - place-p7.rst
    * - T1
      - f753c69 with a ``[[retimed]]`` entry, on R8's build
      - ``signoff run --only rtl``: the lanes' unpaired registers traced to
