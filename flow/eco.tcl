@@ -372,18 +372,46 @@ for {set round 2} {$round <= 4 && ![eco_clean]} {incr round} {
 # The antenna repair legalizes its diodes itself, and where no free site
 # lies within its reach it fails (DPL-0036) with the diodes inserted: in
 # R12's antenna round 5 five diodes of one net in the two rows over
-# u_frame_0, while the round's other diodes had their sites. Those diodes
-# are taken out, the rest stay, and the round goes on, so that the
-# resizing round after it still runs (in R12 the stage ended there). Any
-# other failure leaves the database as it was written before the round.
+# u_frame_0. Its legalizer has then moved other cells to make room and
+# left them overlapping, fixed where they stand (R13's finish stage found 7
+# overlaps). So every cell goes back to where it stood before the repair,
+# the diodes without a site are taken out, and the others of the round are
+# legalized again, so that the round and the resizing round after it still
+# run. Any other failure leaves the database as it was written before the
+# round.
 proc repair_antennas_placed {round report} {
     global antenna_diode antenna_margin
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
     if {![catch { tee -variable messages [list repair_antennas $antenna_diode -ratio_margin $antenna_margin] } message]} return
     set failed [lmap {line name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $messages] {set name}]
     if {$message ne "DPL-0036" || ![llength $failed]} { error $message }
-    set block [ord::get_db_block]
+    set taken_out [llength $failed]
     foreach name $failed { odb::dbInst_destroy [$block findInst $name] }
-    puts $report "antenna round $round: [llength $failed] diodes without a site taken out ([join $failed {, }])"
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            $inst setPlacementStatus PLACED
+            continue
+        }
+        lassign [dict get $before $name] x y orient status
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus $status
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        if {![catch { tee -variable messages detailed_placement } message]} break
+        set failed [lmap {line name} [regexp -all -inline {DPL-0035\]\s+(\S+)} $messages] {set name}]
+        if {$message ne "DPL-0036" || ![llength $failed] || $pass == 3} { error $message }
+        foreach name $failed { odb::dbInst_destroy [$block findInst $name] }
+        incr taken_out [llength $failed]
+    }
+    puts $report "antenna round $round: cells put back, $taken_out diodes without a site taken out"
 }
 proc antenna_rounds {first last report} {
     global report_dir run_dir
