@@ -610,6 +610,18 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRC, LVS clean, 144 antenna nets
      - 65,910
      - route-r8.rst
+   * - R13
+     - 9cc1644, stages to detailed route kept from R12's build by content
+     - ECO with slow clock trunks split and antenna rounds that go on; the
+       finish stage stopped on 7 overlapping cells (DPL-0033), so no GDS,
+       views or sign-off
+     - +0.131 (ECO, before fill)
+     - 0
+     - +0.101 ff
+     - 0
+     - not run; 0 antenna nets after the ECO
+     -
+     - route-r13.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

@@ -53,6 +53,25 @@ Neither run is signed off. R12 closes the IR drop and most of the slew
 pins, and opens antenna and one port-register skew, so the release stays
 at R11 until a run closes more than it opens.
 
+Two changes followed R12 on main, and neither has a signed-off run yet:
+
+- The ECO splits every clock-tree buffer above the leaves whose output
+  slew at ss is over 0.6 ns, and an antenna round whose diodes find no
+  legal site puts every cell back, takes those diodes out and goes on
+  (commits 9cc1644 and 48c2db7). Run R13 (`make signoff` of 9cc1644 on
+  R12's routes) ended its ECO with no net over the antenna ratio, setup
+  +0.131 ns at ss and the latest capture register about 0.13 ns nearer
+  the mean `clk` arrival, but its finish stage stopped on 7 overlapping
+  cells that the first version of that fallback left, so R13 has no GDS
+  or sign-off (`runs/route-r13.rst`).
+- The macros at the north and south core edges stand 16.32 um off them
+  (`edge_gap`, commit e852845), which leaves four rows over each for its
+  read registers, pin buffers and diodes instead of two, whose crowding
+  put R12's pin buffers and diodes up to 265 um from their pins (run P7,
+  `runs/place-p7.rst`). It costs 0.7 points of utilization.
+
+The next `make signoff` (R14) is the first run of both.
+
 The design is **not signed off**. Only SIGNOFF PASS of `signoff run
 signoff/btrx.toml` is signed off. S-R11, the sign-off run of R11, passes
 size, structure, placement, crossings, grid, equivalence of the netlists,
@@ -151,13 +170,19 @@ Open:
 - Electrical: after three ECO attempts (R9, R11, R12) S-R12 leaves 3 slew
   pins at ss (up to 1.749 ns in `u_fft/u_engine_b`) and 9 load pins, SRAM
   outputs up to 64.7 fF against 27.6, where the legalizer put the pin's
-  buffer or diode far from the pin in the crowded rows beside the macros.
+  buffer or diode far from the pin in the two crowded rows over the edge
+  macros (four rows from commit e852845 on). The slew pins of
+  `u_fft/u_engine_b` sit on one net whose placement buffer stands over 1 mm
+  from its loads, with a met1 wire along the south die margin.
 - Antenna (main's flow, S-R12): 6 nets, mostly scan-data nets into the
   read registers beside the filter-bank SRAMs; the ECO's antenna round 5
   could not legalize its diodes there (DPL-0036) and the stage kept round 4
-  (runs R12 and E2 stopped the same way).
+  (runs R12 and E2 stopped the same way). R13's ECO went on past such
+  rounds and ended with none, but without a legal placement.
 - `clk` port-register skew in func mode at ss (main's flow, S-R12): 0.521 ns
-  against 0.5, a `u_capbuf` read register; not yet traced.
+  against 0.5, `u_capture/u_capbuf/r_rdata[25]`, behind a trunk buffer at
+  0.673 ns slew; R13's trunk split takes about 0.13 ns off it by the
+  project's own estimate, not yet by sign-off.
 - IR drop: closed on main's flow (S-R12: VDD 2.757 %, VSS 2.429 %), open in
   the release (S-R11: VDD 3.013 %).
 - The rule check's trunk shapes (2,212 in R12) and reserved-track shapes
