@@ -40,7 +40,20 @@ openroad_check() {
 }
 
 # BUILD
+# A folder that is used again still holds an earlier run's final database,
+# so after a failed build every later step counts as failed without running
+# (R13's sign-off began on R12's database when its finish stage failed).
 step build make gds FLOW_BUILD="$FLOW_BUILD"
+if [ "$failed" -ne 0 ]; then
+    for name in views ir-sources signoff rules ports views-check scan-shift reset-sim \
+                rule-faults sim-faults flow-faults ir-sources-fault; do
+        echo "== $name"
+        echo "FAIL $name (not run: the build failed)"
+        failed=$((failed + 1))
+    done
+    echo "$passed passed, $failed failed"
+    exit 1
+fi
 step views make views FLOW_BUILD="$FLOW_BUILD"
 
 # FEED POINTS
