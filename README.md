@@ -53,7 +53,7 @@ Neither run is signed off. R12 closes the IR drop and most of the slew
 pins, and opens antenna and one port-register skew, so the release stays
 at R11 until a run closes more than it opens.
 
-Two changes followed R12 on main, and neither has a signed-off run yet:
+Three changes followed R12 on main, and none has a signed-off run yet:
 
 - The ECO splits every clock-tree buffer above the leaves whose output
   slew at ss is over 0.6 ns, and an antenna round whose diodes find no
@@ -69,8 +69,11 @@ Two changes followed R12 on main, and neither has a signed-off run yet:
   read registers, pin buffers and diodes instead of two, whose crowding
   put R12's pin buffers and diodes up to 265 um from their pins (run P7,
   `runs/place-p7.rst`). It costs 0.7 points of utilization.
+- After a failed build, `make signoff` counts every later step as failed
+  without running it (commit 38c6551), since a build folder that is used
+  again still holds an earlier run's final database.
 
-The next `make signoff` (R14) is the first run of both.
+The next `make signoff` (R14) is the first run of all three.
 
 The design is **not signed off**. Only SIGNOFF PASS of `signoff run
 signoff/btrx.toml` is signed off. S-R11, the sign-off run of R11, passes
