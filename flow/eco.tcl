@@ -161,6 +161,51 @@ proc buffer_sram_outputs {report_file round} {
     puts "buffered $count SRAM outputs over their limits"
     return $count
 }
+# FAR BUFFERS
+# A buffer that still drives a net over its limits after the upsizing, with
+# its loads far away, moves halfway towards them. From R12 on the buf_16
+# u_fft/u_engine_b/place6632 stood 1.1 mm from both its loads, on a met1
+# wire along the south die margin (1.63 ns at ss in R13). Its input wire
+# then takes the other half, and the next round sizes its driver.
+set far_buffer_distance 300.0              ;# um from the buffer to its loads' centre
+proc move_far_buffers {report_file} {
+    global far_buffer_distance
+    set block [ord::get_db_block]
+    set limit [expr {round($far_buffer_distance * 1000)}]
+    set moved 0
+    dict for {name net} [violating_nets $report_file] {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} continue
+        set iterm [sta::sta_to_db_pin $drivers]
+        set buffer [$iterm getInst]
+        if {![regexp {__(buf|clkbuf)_\d+$} [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] ne "PLACED"} continue
+        set source [[[$buffer findITerm A] getNet] getFirstOutput]
+        if {$source eq "NULL"} continue
+        set x 0
+        set y 0
+        set loads 0
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set box [$load getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        if {!$loads} continue
+        set x [expr {$x / $loads}]
+        set y [expr {$y / $loads}]
+        set box [$buffer getBBox]
+        if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < $limit} continue
+        set from [$source getBBox]
+        lassign [core_spot $block [expr {([$from xMin] + $x) / 2}] [expr {([$from yMin] + $y) / 2}]] spot_x spot_y
+        $buffer setLocation [expr {round($spot_x * 1000)}] [expr {round($spot_y * 1000)}]
+        puts [format "far buffer %s moved to (%.1f, %.1f)" [$buffer getName] $spot_x $spot_y]
+        incr moved
+    }
+    if {$moved} { pull_into_rows $block }
+    return $moved
+}
+
 # The design repair runs in the first round only: in R8's fourth round it
 # stopped on a net whose global route it could not rebuild (RSZ-0074), and
 # in the later rounds it inserted nothing that the routes kept. The
@@ -171,6 +216,7 @@ proc repair_electrical {round} {
     global report_dir
     upsize_drivers $report_dir/eco_upsize_${round}_1.txt
     upsize_drivers $report_dir/eco_upsize_${round}_2.txt
+    move_far_buffers $report_dir/eco_far_${round}.txt
     buffer_sram_outputs $report_dir/eco_buffer_${round}.txt $round
     if {$round == 1} {
         unset_case_analysis [get_ports scan_mode]
