@@ -176,7 +176,10 @@ Open:
   buffer or diode far from the pin in the two crowded rows over the edge
   macros (four rows from commit e852845 on). The slew pins of
   `u_fft/u_engine_b` sit on one net whose placement buffer stands over 1 mm
-  from its loads, with a met1 wire along the south die margin.
+  from its loads, with a met1 wire along the south die margin. From commit
+  fe5f1e5 on, the ECO moves such a buffer halfway towards its loads
+  (tried on R12's ECO database, where it moved only that buffer, 574 um
+  east, and the placement stayed legal; not yet routed).
 - Antenna (main's flow, S-R12): 6 nets, mostly scan-data nets into the
   read registers beside the filter-bank SRAMs; the ECO's antenna round 5
   could not legalize its diodes there (DPL-0036) and the stage kept round 4
