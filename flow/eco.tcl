@@ -166,7 +166,8 @@ proc buffer_sram_outputs {report_file round} {
 # its loads far away, moves halfway towards them. From R12 on the buf_16
 # u_fft/u_engine_b/place6632 stood 1.1 mm from both its loads, on a met1
 # wire along the south die margin (1.63 ns at ss in R13). Its input wire
-# then takes the other half, and the next round sizes its driver.
+# then takes the other half, and the next round sizes its driver. Round 1
+# leaves long nets to the design repair.
 set far_buffer_distance 300.0              ;# um from the buffer to its loads' centre
 proc move_far_buffers {report_file} {
     global far_buffer_distance
@@ -216,7 +217,7 @@ proc repair_electrical {round} {
     global report_dir
     upsize_drivers $report_dir/eco_upsize_${round}_1.txt
     upsize_drivers $report_dir/eco_upsize_${round}_2.txt
-    move_far_buffers $report_dir/eco_far_${round}.txt
+    if {$round >= 2} { move_far_buffers $report_dir/eco_far_${round}.txt }
     buffer_sram_outputs $report_dir/eco_buffer_${round}.txt $round
     if {$round == 1} {
         unset_case_analysis [get_ports scan_mode]
