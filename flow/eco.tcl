@@ -275,17 +275,28 @@ proc eco_clean {} {
 # the database written and extracted again. A round that stops (RSZ-0074 in
 # R8's fourth round) has its changes so far routed, and the stage goes on
 # to the antenna rounds with them.
+# CONGESTION OF THE CHANGED NETS
+# In R15's round 3 the incremental global route ended with one overflow on
+# met1 around the round's new cells (GRT-0116, an error without
+# -allow_congestion), and ending the incremental route a second time in
+# the recovery below crashed the session (segmentation fault). The
+# detailed router resolves an overflow of a few tracks, and its markers
+# are checked after each route, so every incremental global route of the
+# ECO allows congestion and reports it, and the recovery ends the
+# incremental route only if the round stopped before doing so.
 proc eco_round {round report} {
     global run_dir
     set applied 1
+    set open 1
     if {[catch {
         global_route -start_incremental
         eco_repair $round
-        global_route -end_incremental -verbose
+        set open 0
+        global_route -end_incremental -allow_congestion -verbose
     } message]} {
         puts $report "round $round stopped: $message"
         catch { detailed_placement }
-        catch { global_route -end_incremental -verbose }
+        if {$open} { catch { global_route -end_incremental -allow_congestion -verbose } }
         set applied 0
     }
     if {$round >= 5} { set_max_transition $::eco_limit_slew [current_design] }
@@ -381,7 +392,7 @@ proc split_slow_trunks {block report} {
 split_slow_trunks $block $report
 
 eco_repair 1
-global_route -end_incremental -verbose
+global_route -end_incremental -allow_congestion -verbose
 drop_all_wires $block
 
 # GUIDES
@@ -477,7 +488,7 @@ proc antenna_rounds {first last report} {
             if {[catch { detailed_placement } message]} {
                 puts $report "antenna round $round: diodes left where placed, $message"
             }
-            global_route -end_incremental -verbose
+            global_route -end_incremental -allow_congestion -verbose
             eco_route
         } message]} {
             puts $report "antenna round $round not applied: $message"

@@ -55,7 +55,7 @@ proc reroute {nets} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -verbose
+    global_route -end_incremental -allow_congestion -verbose
     route_again [list detailed_route -droute_end_iter $droute_iterations -or_seed $droute_seed -verbose 1 \
         -output_drc $report_dir/tracks_violations.rpt]
 }
