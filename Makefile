@@ -65,12 +65,18 @@ eco: detail_route
 	@$(STAGE) eco "flow/eco.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_STAMPS)/detail_route" \
 	    "$(FLOW_RUN)/5_3_eco.odb" $(OPENROAD) flow/eco.tcl
 
+# The reserved-track repair (flow/tracks.tcl) runs on its own, out of the
+# chain: in R15 its detailed route, the first of a new session on the ECO's
+# database, lost wire pieces of nets that it did not reroute (the clk pin's
+# met3 wire among them: 9 LVS opens and 17 DRC faults at sign-off), since
+# the ECO's extractions re-encode the wires that the router then reads
+# (trace T4). It belongs inside the ECO's session.
 tracks: eco
 	@$(STAGE) tracks "flow/tracks.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_STAMPS)/eco" \
 	    "$(FLOW_RUN)/5_4_tracks.odb" $(OPENROAD) flow/tracks.tcl
 
-finish: tracks
-	@$(STAGE) finish "flow/finish.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_STAMPS)/tracks" \
+finish: eco
+	@$(STAGE) finish "flow/finish.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_STAMPS)/eco" \
 	    "$(FLOW_RUN)/6_final.odb $(FLOW_RUN)/6_final.def $(FLOW_RUN)/6_final.v" \
 	    env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
 

@@ -2,8 +2,10 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/late.tcl
 
 read_corner_libraries
-# A first pass without the ECO starts from the routed database.
-set start [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_4_tracks"}]
+# A first pass without the ECO starts from the routed database. The stage
+# takes the ECO's database: the tracks stage after it is out of the chain
+# (see the Makefile).
+set start [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_3_eco"}]
 read_db $run_dir/$start.odb
 dont_use_cells
 set block [ord::get_db_block]

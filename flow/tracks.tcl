@@ -1,3 +1,10 @@
+# RESERVED-TRACK REPAIR, OUT OF THE CHAIN
+# Run alone with make tracks. In R15 this stage's detailed route, the
+# first of its session, lost wire pieces of nets that it did not reroute
+# (LVS opens on clk and eight clock nets), because the ECO's extractions
+# had re-encoded the wires that the router reads (trace T4). The finish
+# stage therefore takes the ECO's database, until this repair runs inside
+# the ECO's own session.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/late.tcl
 source [file dirname [info script]]/route.tcl
