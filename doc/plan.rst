@@ -2612,7 +2612,12 @@ the ECO (``flow/tracks.tcl``) finds every met4 shape on a band outside the
 macros that is not a stub of its own net's pin on that track, closes each
 such crossing with an obstruction of the minimum wire's width on the
 band's centre and routes its net again, up to three passes. It stops the
-flow if a crossing or a router marker remains (trace T3).
+flow if a crossing or a router marker remains (trace T3). It is out of the
+chain since R15 (``make tracks`` runs it alone): its detailed route, the
+first of a new session on the ECO's database, lost wire pieces of nine
+clock nets that it did not reroute, because the ECO's extractions encode
+the wires anew before the router reads them (trace T4). The repair belongs
+inside the ECO's own session, after its last route.
 
 Of the 720 tracks, 112 cross the core from south to north: 13 in each gap
 between the columns (x = 523.02 to 567.18 um and 1,052.94 to 1,097.10 um)

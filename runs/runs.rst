@@ -633,6 +633,19 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 markers after detailed route, 153 antenna nets
      -
      - route-r14.rst
+   * - R15
+     - 03aff65 then 77c3914, stages to detailed route kept from R14's
+       build by content
+     - ``make signoff``: ECO to round 7 and antenna round 9, finish from
+       the ECO's database (the tracks stage of the second attempt lost
+       wire pieces), GDS, views, sign-off S-R15 and the own checks
+     - +0.059 (S-R15)
+     - 0
+     - met in both modes
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets
+     - 65,910
+     - route-r15.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);
@@ -678,3 +691,16 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 router markers
      -
      - tracks-t3.rst
+   * - T4
+     - 03aff65 with an uncommitted resume of ``flow/eco.tcl``, on R15's
+       first attempt after round 2
+     - ECO rounds 3 and 4 in a new session: with parasitics extracted at
+       its start, its first detailed route stops on non-orthogonal wires
+       (DRT-1010, nine tries); with them read from the SPEF files it does not
+     - -0.051 (round 4)
+     - -0.486
+     - +0.098 ff
+     -
+     - 0 DRT-1010 with the SPEF read
+     -
+     - eco-t4.rst

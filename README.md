@@ -12,7 +12,7 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Detailed route of run R14 before its ECO (floorplan of commit e852845, edge macros 16.32 um off the core edges), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; R12's final layout is doc/images/route-r12-units.png and the release's (R11) doc/images/route-r11-units.png](doc/images/route-r14-units.png)
+![Final layout of run R15 (floorplan of commit e852845, edge macros 16.32 um off the core edges), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r15-units.png)
 
 ## Release 1.0
 
@@ -26,71 +26,59 @@ the README, the integration notes and `signoff/pending`. The run's record
 is `runs/route-r11.rst`, its figures are in `runs/signoff.csv`, and its
 views come from `make views` (below); its layout picture is
 `doc/images/route-r11-units.png`. The figures and the targets table below
-are R11's; the picture at the top is R14's detailed route, the latest
-layout, on the floorplan that moved the edge macros.
+are R11's; the picture at the top is R15's final layout, the latest, on
+the floorplan that moved the edge macros.
 
-Since the release, main's flow has moved on, and run R12 (`make signoff`
-of commit 7a2c897 from an empty build folder) is its latest closing run,
-recorded in `runs/route-r12.rst` with its layout picture
-(`doc/images/route-r12-units.png`).
-Its changes: the supply straps continue
-across the die margin so that the chip's met5 straps feed the rows over
-the top macros, and the ECO alternates resizing and antenna rounds. S-R12
-against S-R11:
+Since the release, main's flow has moved on. Its latest complete run is R15
+(`make signoff` of commit 77c3914 on a build folder whose stages from the
+platform through detailed routing were built from an empty folder at
+commit e852845 and kept by content; record `runs/route-r15.rst`, layout
+picture `doc/images/route-r15-units.png`). R12 (`make signoff` of commit
+7a2c897 from an empty build folder, `runs/route-r12.rst`) was the one
+before with a sign-off. The sign-off runs against the release:
 
-| class | S-R11 (release) | S-R12 (main's flow) |
-|---|---|---|
-| setup, func, ss / tt / ff | +0.073 / +2.804 / +3.245 ns | +0.118 / +2.814 / +3.245 ns |
-| hold, func, ss / tt / ff | +0.367 / +0.176 / +0.099 ns | +0.438 / +0.165 / +0.101 ns |
-| static IR drop, VDD / VSS | 3.013 % (over) / 2.430 % | 2.757 % / 2.429 %, both met |
-| slew pins over, ss | 40, up to 1.645 ns | 3, up to 1.749 ns |
-| load pins over, ss | 8, up to 45.9 fF | 9, up to 64.7 fF (SRAM outputs) |
-| antenna nets | 0 | 6 (the ECO's last antenna round could not place its diodes) |
-| `clk` port-register skew, func, ss | 0.485 ns | 0.521 ns, over the 0.5 ns limit |
-| router markers, DRC, LVS | 0, 0, clean | 0, 0, clean |
-| rules (own check): trunk shapes, reserved-track shapes | 2,419, 2 | 2,212, 2 |
+| class | S-R11 (release) | S-R12 | S-R15 (main's flow) |
+|---|---|---|---|
+| setup, func, ss / tt / ff | +0.073 / +2.804 / +3.245 ns | +0.118 / +2.814 / +3.245 ns | +0.059 / +2.733 / +3.580 ns |
+| hold, func, ss / tt / ff | +0.367 / +0.176 / +0.099 ns | +0.438 / +0.165 / +0.101 ns | +0.428 / +0.179 / +0.100 ns |
+| static IR drop, VDD / VSS | 3.013 % (over) / 2.430 % | 2.757 % / 2.429 % | 2.483 % / 2.323 %, both met |
+| slew pins over, ss | 40, up to 1.645 ns | 3, up to 1.749 ns | 57 with diode pins, up to 2.896 ns (behind the `rst_n` delay cell) |
+| load pins over, ss | 8, up to 45.9 fF | 9, up to 64.7 fF (SRAM outputs) | 6, none on an SRAM output |
+| antenna nets | 0 | 6 | 0 |
+| `clk` port-register skew, func, ss | 0.485 ns | 0.521 ns (over 0.5) | 0.349 ns |
+| clock-pin slew, tt | 97.8 ps | met | 168.66 ps on 4 pins (over 150) |
+| router markers, DRC, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean |
+| record (excepted endpoints) | 1,346 | 1,346 | 1,344 (not traced) |
+| rules (own check): trunk shapes, reserved-track shapes | 2,419, 2 | 2,212, 2 | 2,186, 1 |
+| views check (own check) | passed | passed | models of `scan_in[8]` up to 36.9 ps off flat timing (tolerance 10 ps) |
 
-Neither run is signed off. R12 closes the IR drop and most of the slew
-pins, and opens antenna and one port-register skew, so the release stays
-at R11 until a run closes more than it opens.
+No run is signed off. Against the release, R15 closes the IR drop and
+keeps the antenna and port-skew rows met, but opens the clock-pin slew at
+tt and the views check, so the release stays at R11 until a run closes
+more than it opens.
 
-Three changes followed R12 on main, and none has a signed-off run yet:
+What changed on main after R12, each tried in R13 to R15:
 
 - The ECO splits every clock-tree buffer above the leaves whose output
-  slew at ss is over 0.6 ns, and an antenna round whose diodes find no
-  legal site puts every cell back, takes those diodes out and goes on
-  (commits 9cc1644 and 48c2db7). Run R13 (`make signoff` of 9cc1644 on
-  R12's routes) ended its ECO with no net over the antenna ratio, setup
-  +0.131 ns at ss and the latest capture register about 0.13 ns nearer
-  the mean `clk` arrival, but its finish stage stopped on 7 overlapping
-  cells that the first version of that fallback left, so R13 has no GDS
-  or sign-off (`runs/route-r13.rst`).
+  slew at ss is over 0.6 ns (six in R15), an antenna round whose diodes
+  find no legal site takes those diodes out and goes on, buffers placed
+  far from their loads move halfway towards them and are legalized at
+  once, and every incremental global route allows congestion (R15's
+  first attempt crashed in round 3 on one met1 overflow and a second end
+  of the incremental route).
 - The macros at the north and south core edges stand 16.32 um off them
-  (`edge_gap`, commit e852845), which leaves four rows over each for its
-  read registers, pin buffers and diodes instead of two, whose crowding
-  put R12's pin buffers and diodes up to 265 um from their pins (run P7,
-  `runs/place-p7.rst`). It costs 0.7 points of utilization.
+  (`edge_gap`, commit e852845), leaving four rows over each for its read
+  registers, pin buffers and diodes; no SRAM output is over its load
+  limit in S-R15. It costs 0.7 points of utilization.
 - After a failed build, `make signoff` counts every later step as failed
-  without running it (commit 38c6551), since a build folder that is used
-  again still holds an earlier run's final database.
-
-Run R14 (`make signoff` of these changes, with every stage of the new
-floorplan through detailed routing built from an empty folder) aborted in
-its ECO's round 2: a buffer that the far-buffer move had put over other
-cells had no pin access when the timing repair updated it (`DRT-0073`),
-so R14 has no final database or sign-off (`runs/route-r14.rst`). Since
-then:
-
-- The ECO legalizes moved buffers before the timing repair, and every
-  route of a routed database takes the wires off the nets on which the
-  router stops for non-orthogonal segments (`DRT-1010`) and routes again
-  (`flow/route.tcl`), which a replay of R14's round 2 needed.
-- A new stage after the ECO, `tracks` (`flow/tracks.tcl`), closes met4
-  jogs across the reserved-track stub openings at the macro edges and
-  routes those nets again. On R14's detailed route it took the two
-  crossings to none with no router marker (trace T3, `runs/tracks-t3.rst`).
-
-The next `make signoff` (R15) is the first complete run of all of these.
+  without running it (commit 38c6551).
+- The reserved-track repair (`flow/tracks.tcl`, trace T3) closed R15's one
+  jog on a reserved track, but its detailed route, the first of a new
+  session on the ECO's database, lost wire pieces of nine clock nets that
+  it did not reroute (9 LVS opens, 17 DRC faults in the second attempt's
+  sign-off), because the ECO's extractions re-encode the wires that the
+  router reads (trace T4, `runs/eco-t4.rst`). It is out of the chain
+  (`make tracks` runs it alone) until it runs inside the ECO's session.
 
 The design is **not signed off**. Only SIGNOFF PASS of `signoff run
 signoff/btrx.toml` is signed off. S-R11, the sign-off run of R11, passes
@@ -99,7 +87,7 @@ rtl, design, macros, parasitics, corners, exceptions, clocks, constraints,
 SDC, routing, power, LVS, DRC and goals, meets every setup, hold, recovery
 and removal check in both modes at every corner, and leaves no net over
 the antenna ratio. Open in the release (`signoff/pending` of commit 559010d;
-on main the file lists the rows of S-R12):
+on main the file lists the rows of S-R15):
 
 | open item | figure (S-R11 or R11) | cause |
 |---|---|---|
@@ -174,50 +162,46 @@ Closed with the closing run (R11):
 - Function as before: eleven of twelve bench runs pass, and the workload
   passes at gate level.
 
-Closed on main's flow since the release (run R12, from an empty build):
+Closed on main's flow since the release (runs R12 and R15):
 
 - Static IR drop on both rails: the supply straps continue across the die
   margin to 10 um from the north and south die edges, so the chip's met5
   straps there land on them (241 VDD and 262 VSS feed points against 197
-  and 218), and the VDD drop fell from 3.013 % to 2.757 %.
-- The ECO alternates resizing rounds, which repair slew to 1.40 ns, with
-  antenna rounds while anything fails, up to round 7: 3 slew pins at ss
-  remain against 40 in S-R11 (run E2 tried it on R11's routes first).
+  and 218); VDD 2.757 % in S-R12 and 2.483 % in S-R15, against 3.013 % in
+  S-R11.
+- The ECO alternates resizing rounds with antenna rounds while anything
+  fails, up to round 7, and an antenna round without a site for some
+  diodes goes on without them: S-R15 has no net over the antenna ratio.
+- No SRAM output is over its load limit in S-R15 (9 in S-R12), with four
+  rows over each edge macro.
+- The `clk` port-register skew is 0.349 ns in S-R15 (0.521 in S-R12) with
+  the slow trunks split.
 
 Open:
 
 - The packets case (W2), and with it coverage and mutants.
-- Electrical: after three ECO attempts (R9, R11, R12) S-R12 leaves 3 slew
-  pins at ss (up to 1.749 ns in `u_fft/u_engine_b`) and 9 load pins, SRAM
-  outputs up to 64.7 fF against 27.6, where the legalizer put the pin's
-  buffer or diode far from the pin in the two crowded rows over the edge
-  macros (four rows from commit e852845 on). The slew pins of
-  `u_fft/u_engine_b` sit on one net whose placement buffer stands over 1 mm
-  from its loads, with a met1 wire along the south die margin. From commit
-  fe5f1e5 on, the ECO moves such a buffer halfway towards its loads
-  (tried on R12's ECO database, where it moved only that buffer, 574 um
-  east, and the placement stayed legal; not yet routed).
-- Antenna (main's flow, S-R12): 6 nets, mostly scan-data nets into the
-  read registers beside the filter-bank SRAMs; the ECO's antenna round 5
-  could not legalize its diodes there (DPL-0036) and the stage kept round 4
-  (runs R12 and E2 stopped the same way). R13's ECO went on past such
-  rounds and ended with none, but without a legal placement.
-- `clk` port-register skew in func mode at ss (main's flow, S-R12): 0.521 ns
-  against 0.5, `u_capture/u_capbuf/r_rdata[25]`, behind a trunk buffer at
-  0.673 ns slew; R13's trunk split takes about 0.13 ns off it by the
-  project's own estimate, not yet by sign-off.
-- IR drop: closed on main's flow (S-R12: VDD 2.757 %, VSS 2.429 %), open in
-  the release (S-R11: VDD 3.013 %).
-- The rule check's trunk shapes (2,212 in R12) and reserved-track shapes
-  (2), and the utilization, as listed. The tracks stage takes the
-  reserved-track shapes off in trace T3, not yet in a full run. Trunk nets
-  routed alone with met1 and met2 closed outside 1.5 um of their pins leave
-  174 trunk shapes against 1,686, but the router's repair passes route
-  them again once the signal nets are laid (1,873, trace T3).
-- The port check now gets both corners' SPEF from `tools/signoff.sh` and
-  fails when one is missing (commit 226f741); in R12's `make signoff` it
-  passed on them. In R11 it had read the ss SPEF for its ff rows too (ff
-  mean arrival 1.200 ns on `clk` against sign-off's 1.117).
+- Electrical (S-R15): 57 slew pins at ss, diode pins included, worst
+  `wire5900/A` at 2.896 ns behind `rst_n_delay12360`, the shift-mode
+  removal delay cell after the `rst_n` pin, which drives 196.3 fF against
+  100.7; then the far buffers of `u_fft/u_engine_b` that the ECO moved
+  halfway towards their loads, which now take up to 2.18 ns at their
+  inputs; 6 load pins. ECO attempts so far: R9, R11, R12 and R15.
+- Clock-pin slew at tt (S-R15): 168.66 ps on 4 pins against 150, worst
+  `u_cfg_cross/config_copy[125]`, most likely behind the gated `clk_copy`
+  trunk that the ECO split; not traced further.
+- Views check (R15): the models of `scan_in[8]` differ from flat timing by
+  up to 36.9 ps at ss (tolerance 10 ps); R11 and R12 passed; not traced.
+- Record (S-R15): 1,344 excepted endpoints against the release's 1,346.
+- The rule check's trunk shapes (2,186 in R15) and its reserved-track
+  shape (1 in R15: the tracks stage is out of the chain), and the
+  utilization, as listed. Trunk nets routed alone with met1 and met2
+  closed outside 1.5 um of their pins leave 174 trunk shapes against
+  1,686, but the router's repair passes route them again once the signal
+  nets are laid (1,873, trace T3).
+- The port check gets both corners' SPEF from `tools/signoff.sh` and fails
+  when one is missing (commit 226f741); in R12's and R15's `make signoff`
+  it passed. In R11 it had read the ss SPEF for its ff rows too (ff mean
+  arrival 1.200 ns on `clk` against sign-off's 1.117).
 
 ## Building and testing
 
@@ -234,7 +218,7 @@ macros. `.ci/run` installs what is missing from Debian's packages.
 | `make bench` | the bench through the sign-off command |
 | `make unit` | the corner turn's directed unit testbench |
 | `make place` | synthesis, floorplan, scan, global and detailed placement into `build/flow/btrx/` (`FLOW_THREADS` sets the thread count, 8 by default) |
-| `make gds` | on through the clock trees, routing, ECO, the reserved-track repair, fill and the GDS |
+| `make gds` | on through the clock trees, routing, ECO, fill and the GDS (`make tracks` runs the reserved-track repair alone, out of the chain) |
 | `make views` | the hand-off views into `build/flow/btrx/handoff/`: GDS, LEF abstract, pin order, netlists with and without physical cells, SPEF and Liberty at ss, tt and ff, SDC per mode (`VIEWS_BUILD=no` uses the database already built) |
 | `make views-check` | the LEF against the GDS and each Liberty model against flat timing |
 | `make ir-sources` | regenerates the IR feed points from the final database |
