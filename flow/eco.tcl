@@ -92,6 +92,17 @@ proc violating_nets {report_file} {
 # took the slew violations from 216 to 18, the load violations from 17 to
 # 10 and WNS from -1.310 to -0.124 ns on the same parasitics, without a new
 # cell that the legalizer could carry away from its net.
+proc next_size {cell} {
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+?_)(\d+)$} $cell -> base size]} { return "" }
+    set next ""
+    foreach candidate [get_lib_cells */${base}*] {
+        set candidate_name [get_name $candidate]
+        if {![regexp "^${base}(\\d+)\$" $candidate_name -> strength] || $strength <= $size} continue
+        if {[get_property $candidate dont_use]} continue
+        if {$next eq "" || $strength < [lindex $next 0]} { set next [list $strength $candidate_name] }
+    }
+    lindex $next 1
+}
 proc upsize_drivers {report_file} {
     set drivers {}
     dict for {name net} [violating_nets $report_file] {
@@ -102,17 +113,9 @@ proc upsize_drivers {report_file} {
     set sized 0
     foreach name [dict keys $drivers] {
         set inst [get_cells $name]
-        set cell [get_property $inst ref_name]
-        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+?_)(\d+)$} $cell -> base size]} continue
-        set next ""
-        foreach candidate [get_lib_cells */${base}*] {
-            set candidate_name [get_name $candidate]
-            if {![regexp "^${base}(\\d+)\$" $candidate_name -> strength] || $strength <= $size} continue
-            if {[get_property $candidate dont_use]} continue
-            if {$next eq "" || $strength < [lindex $next 0]} { set next [list $strength $candidate_name] }
-        }
+        set next [next_size [get_property $inst ref_name]]
         if {$next eq ""} continue
-        replace_cell $inst [lindex $next 1]
+        replace_cell $inst $next
         incr sized
     }
     puts "upsized $sized of [dict size $drivers] drivers of nets over their limits"
@@ -159,6 +162,36 @@ proc buffer_sram_outputs {report_file round} {
             -buffer_name eco${round}_sram_$count -net_name eco${round}_sram_out_$count
     }
     puts "buffered $count SRAM outputs over their limits"
+    return $count
+}
+# DRIVERS AT THEIR LARGEST SIZE
+# From the second round on, a logic cell or register that still drives a
+# net over its limits with no larger size left gets a buf_16 beside it that
+# takes the whole net. In R15 eleven such drivers kept 57 slew and 6 load
+# pins over their limits through rounds 5 to 7, among them the logic
+# gates ahead of the far buffers that round 2 had moved (u_fft/u_engine_b
+# place6189/A at 2.18 ns) and SRAM read registers (u_state_1 r_rdata[13]
+# at 0.41 pF against 0.34). A buffer that ends up far from its loads is
+# moved by the next round.
+proc buffer_largest_drivers {report_file round} {
+    set count 0
+    dict for {name net} [violating_nets $report_file] {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} continue
+        set iterm [sta::sta_to_db_pin $drivers]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {__(buf|clkbuf|conb)_\d+$} [$master getName]]} continue
+        if {[next_size [$master getName]] ne ""} continue
+        set box [$inst getBBox]
+        incr count
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $net \
+            -location [core_spot [ord::get_db_block] [$box xMin] [$box yMin]] \
+            -buffer_name eco${round}_drive_$count -net_name eco${round}_driven_$count
+        puts [format "driver %s (%s) buffered" [$inst getName] [$master getName]]
+    }
+    puts "buffered $count drivers at their largest size"
     return $count
 }
 # FAR BUFFERS
@@ -223,7 +256,10 @@ proc repair_electrical {round} {
     global report_dir
     upsize_drivers $report_dir/eco_upsize_${round}_1.txt
     upsize_drivers $report_dir/eco_upsize_${round}_2.txt
-    if {$round >= 2} { move_far_buffers $report_dir/eco_far_${round}.txt }
+    if {$round >= 2} {
+        buffer_largest_drivers $report_dir/eco_drive_${round}.txt $round
+        move_far_buffers $report_dir/eco_far_${round}.txt
+    }
     buffer_sram_outputs $report_dir/eco_buffer_${round}.txt $round
     if {$round == 1} {
         unset_case_analysis [get_ports scan_mode]
@@ -315,6 +351,40 @@ proc eco_round {round report} {
 # incremental global route so that changed nets get guides.
 global_route -start_incremental
 
+# PORT BUFFERS
+# Each input port drives only cells at the edge. The placement's
+# buffer_ports passes by an input whose only load is a buffer already, and
+# the repair in global placement had put such a repeater 733 um from
+# scan_in[8] and 820 um from rst_n, so that the ports drove long wires.
+# The Liberty model then takes the wire's load into the port's slew and
+# passes that slew through the wire again: its scan_in[8] arcs came out up
+# to 36.9 ps off flat timing at ss in R15, with the hold figure optimistic.
+# An input with a load farther than edge_reach gets its buffer here.
+set port_buffer sky130_fd_sc_hd__buf_4
+set edge_reach 100.0                       ;# um from the pin
+set edge_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set loads [lmap load [$net getITerms] {
+        if {[regexp {__diode_} [[[$load getInst] getMaster] getName]]} continue
+        set load
+    }]
+    set pin [$bterm getBBox]
+    set farthest 0.0
+    foreach load $loads {
+        set box [[$load getInst] getBBox]
+        set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / 1000.0}]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest <= $edge_reach} continue
+    incr edge_count
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -location [pin_spot $block [$bterm getName]] \
+        -buffer_name edge_buffer_$edge_count -net_name edge_buffered_$edge_count
+    puts $report [format "edge buffer for %s, its farthest load %.1f um away" [$bterm getName] $farthest]
+}
+
 # RESET DELAY FOR SHIFT MODE
 # With scan_mode high, presetn reaches its registers past the synchronizer,
 # and its input budget from the mean pclk arrival left the removal check
@@ -342,37 +412,71 @@ foreach port {presetn rst_n} {
 # buffer's clock pin; and the two gated pclk trunks of the configuration
 # copy and snapshot (0.847 and 0.708 ns). The round's own repair then
 # times the new tree, and every net is routed again.
+# A clock gate that feeds a split buffer goes to its largest size, since it
+# then drives the copy's input wire too: the sdlclkp_1 of the configuration
+# copy drove 79 fF at 0.773 ns slew at tt after R15's split.
+# SLOW LEAVES
+# A leaf buffer of registers is split the same way when a clock pin on its
+# net exceeds leaf_split_slew at ss, and the copy takes the half of the
+# pins farther from the driver, which often stands at one end of its leaf.
+# Leaves with SRAM clock pins are left as the tree stage balanced them.
+# The clock-pin slew limit of 150 ps holds at tt, and clock pins run 1.55
+# times slower at ss than at tt on R15's routes. There clkbuf_4_8_0_u_cfg_cross/clk_copy drove six pins
+# spread over 560 um at 169 ps at tt (0.260 ns at ss); the next leaves
+# stood at 0.207 ns.
 set trunk_split_slew 0.60
+set leaf_split_slew 0.20
+proc pin_slew {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max
+}
 proc split_slow_trunks {block report} {
-    global trunk_split_slew
+    global trunk_split_slew leaf_split_slew
     set slow {}
     dict for {net kind} [clock_nets $block {clk pclk}] {
-        if {$kind ne "trunk"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
         lassign [clock_loads $net] buffers sinks
-        if {[llength $sinks] || [llength $buffers] < 2} continue
-        set slew [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max]
-        if {$slew > $trunk_split_slew} { lappend slow [list $net [$driver getInst] $buffers $slew] }
+        if {$kind eq "trunk"} {
+            if {[llength $sinks] || [llength $buffers] < 2} continue
+            set slew [pin_slew $driver]
+            set loads [lmap buffer $buffers { $buffer findITerm A }]
+            if {$slew > $trunk_split_slew} { lappend slow [list $net [$driver getInst] $loads $slew trunk] }
+        } else {
+            if {[llength $buffers] || [llength $sinks] < 2} continue
+            if {[llength [lmap sink $sinks { if {![is_macro [$sink getInst]]} continue; set sink }]]} continue
+            set slew [tcl::mathfunc::max {*}[lmap sink $sinks { pin_slew $sink }]]
+            if {$slew > $leaf_split_slew} { lappend slow [list $net [$driver getInst] $sinks $slew leaf] }
+        }
     }
     foreach item $slow {
-        lassign $item net driver buffers slew
-        set spots [lmap buffer $buffers {
-            set box [$buffer getBBox]
-            list [$buffer findITerm A] [$box xMin] [$box yMin]
+        lassign $item net driver loads slew kind
+        set origin [$driver getBBox]
+        set spots [lmap load $loads {
+            set box [[$load getInst] getBBox]
+            set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
+            list $load [$box xMin] [$box yMin] $distance
         }]
-        set xs [lsort -integer [lmap spot $spots {lindex $spot 1}]]
-        set ys [lsort -integer [lmap spot $spots {lindex $spot 2}]]
-        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-        set far [lrange [lsort -integer -index $axis $spots] [expr {[llength $spots] / 2}] end]
+        if {$kind eq "trunk"} {
+            set xs [lsort -integer [lmap spot $spots {lindex $spot 1}]]
+            set ys [lsort -integer [lmap spot $spots {lindex $spot 2}]]
+            set order [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        } else {
+            set order 3
+        }
+        set far [lrange [lsort -integer -index $order $spots] [expr {[llength $spots] / 2}] end]
         set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_eco_split]
         set half [odb::dbNet_create $block [$net getName]_eco_split]
         [$copy findITerm A] connect [[$driver findITerm A] getNet]
         [$copy findITerm X] connect $half
+        set feed [[[$driver findITerm A] getNet] getFirstOutput]
+        if {$feed ne "NULL" && [regexp {__sdlclkp_[12]$} [[[$feed getInst] getMaster] getName]]} {
+            replace_cell [get_cells [[$feed getInst] getName]] sky130_fd_sc_hd__sdlclkp_4
+            puts $report "  clock gate [[$feed getInst] getName] to sdlclkp_4"
+        }
         set x 0
         set y 0
         foreach spot $far {
-            lassign $spot iterm sx sy
+            lassign $spot iterm sx sy distance
             $iterm disconnect
             $iterm connect $half
             incr x $sx
@@ -381,8 +485,8 @@ proc split_slow_trunks {block report} {
         lassign [core_spot $block [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]] cx cy
         $copy setLocation [expr {round($cx * 1000)}] [expr {round($cy * 1000)}]
         $copy setPlacementStatus PLACED
-        puts $report [format "slow trunk %s: %.3f ns at ss, %d of %d branches to %s" \
-            [$net getName] $slew [llength $far] [llength $buffers] [$copy getName]]
+        puts $report [format "slow %s %s: %.3f ns at ss, %d of %d loads to %s" \
+            $kind [$net getName] $slew [llength $far] [llength $loads] [$copy getName]]
     }
     apply_trunk_rule $block
     foreach line [pull_into_rows $block] { puts $report "  pulled into the rows: $line" }
