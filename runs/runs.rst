@@ -646,6 +646,19 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRC, LVS clean, 0 antenna nets
      - 65,910
      - route-r15.rst
+   * - R16
+     - a6b03c2, stages to detailed route kept from R14's build by content
+     - ``make signoff``: ECO with edge buffers on long input nets, slow
+       register leaves split and buf_16 after drivers at their largest
+       size, to round 7 and antenna round 7; GDS, views, sign-off S-R16 and
+       the own checks
+     - +0.128 (S-R16)
+     - 0
+     - met in both modes
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets; no slew, load or fanout pin over
+     - 65,910
+     - route-r16.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);
@@ -704,3 +717,27 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRT-1010 with the SPEF read
      -
      - eco-t4.rst
+   * - T5
+     - 778fa1b scripts, on R15's final database and views
+     - the views check's scan_in[8] arcs: the port drives a 733 um wire to
+       a repeater of global placement, and the model passes the port's
+       slew through that wire twice (30 and 37 ps at ss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-t5.rst
+   * - T6
+     - 778fa1b scripts, on R12's and R15's final databases
+     - the record check's excepted endpoints, 1,344 against 1,346: one
+       antenna diode on the rst_n port net in R12, counted under both
+       reset exceptions
+     -
+     -
+     -
+     -
+     -
+     -
+     - views-t5.rst

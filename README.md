@@ -12,7 +12,7 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Final layout of run R15 (floorplan of commit e852845, edge macros 16.32 um off the core edges), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r15-units.png)
+![Final layout of run R16 (floorplan of commit e852845, edge macros 16.32 um off the core edges), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r16-units.png)
 
 ## Release 1.0
 
@@ -26,50 +26,63 @@ the README, the integration notes and `signoff/pending`. The run's record
 is `runs/route-r11.rst`, its figures are in `runs/signoff.csv`, and its
 views come from `make views` (below); its layout picture is
 `doc/images/route-r11-units.png`. The figures and the targets table below
-are R11's; the picture at the top is R15's final layout, the latest, on
+are R11's; the picture at the top is R16's final layout, the latest, on
 the floorplan that moved the edge macros.
 
-Since the release, main's flow has moved on. Its latest complete run is R15
-(`make signoff` of commit 77c3914 on a build folder whose stages from the
+Since the release, main's flow has moved on. Its latest complete run is R16
+(`make signoff` of commit a6b03c2 on a build folder whose stages from the
 platform through detailed routing were built from an empty folder at
-commit e852845 and kept by content; record `runs/route-r15.rst`, layout
-picture `doc/images/route-r15-units.png`). R12 (`make signoff` of commit
-7a2c897 from an empty build folder, `runs/route-r12.rst`) was the one
-before with a sign-off. The sign-off runs against the release:
+commit e852845 and kept by content; record `runs/route-r16.rst`, layout
+picture `doc/images/route-r16-units.png`). R15 (commit 77c3914, the same
+kept stages, `runs/route-r15.rst`) was the one before. The sign-off runs
+against the release:
 
-| class | S-R11 (release) | S-R12 | S-R15 (main's flow) |
+| class | S-R11 (release) | S-R15 | S-R16 (main's flow) |
 |---|---|---|---|
-| setup, func, ss / tt / ff | +0.073 / +2.804 / +3.245 ns | +0.118 / +2.814 / +3.245 ns | +0.059 / +2.733 / +3.580 ns |
-| hold, func, ss / tt / ff | +0.367 / +0.176 / +0.099 ns | +0.438 / +0.165 / +0.101 ns | +0.428 / +0.179 / +0.100 ns |
-| static IR drop, VDD / VSS | 3.013 % (over) / 2.430 % | 2.757 % / 2.429 % | 2.483 % / 2.323 %, both met |
-| slew pins over, ss | 40, up to 1.645 ns | 3, up to 1.749 ns | 57 with diode pins, up to 2.896 ns (behind the `rst_n` delay cell) |
-| load pins over, ss | 8, up to 45.9 fF | 9, up to 64.7 fF (SRAM outputs) | 6, none on an SRAM output |
-| antenna nets | 0 | 6 | 0 |
-| `clk` port-register skew, func, ss | 0.485 ns | 0.521 ns (over 0.5) | 0.349 ns |
-| clock-pin slew, tt | 97.8 ps | met | 168.66 ps on 4 pins (over 150) |
+| setup, func, ss / tt / ff | +0.073 / +2.804 / +3.245 ns | +0.059 / +2.733 / +3.580 ns | +0.128 / +3.301 / +3.577 ns |
+| hold, func, ss / tt / ff | +0.367 / +0.176 / +0.099 ns | +0.428 / +0.179 / +0.100 ns | +0.419 / +0.189 / +0.101 ns |
+| static IR drop, VDD / VSS | 3.013 % (over) / 2.430 % | 2.483 % / 2.323 % | 2.484 % / 2.331 %, both met |
+| slew pins over, ss | 40, up to 1.645 ns | 57 with diode pins, up to 2.896 ns | none (worst 1.388 ns, an SRAM address pin) |
+| load pins over, ss | 8, up to 45.9 fF | 6 | none |
+| antenna nets | 0 | 0 | 0 |
+| `clk` port-register skew, func, ss | 0.485 ns | 0.349 ns | 0.363 ns |
+| clock-pin slew, tt | 97.8 ps | 168.66 ps on 4 pins (over 150) | 122.89 ps |
 | router markers, DRC, LVS | 0, 0, clean | 0, 0, clean | 0, 0, clean |
-| record (excepted endpoints) | 1,346 | 1,346 | 1,344 (not traced) |
-| rules (own check): trunk shapes, reserved-track shapes | 2,419, 2 | 2,212, 2 | 2,186, 1 |
-| views check (own check) | passed | passed | models of `scan_in[8]` up to 36.9 ps off flat timing (tolerance 10 ps) |
+| record (excepted endpoints) | 1,346 | 1,344 | 1,344 (trace T6: one diode pin fewer on `rst_n`) |
+| rules (own check): trunk shapes, reserved-track shapes | 2,419, 2 | 2,186, 1 | 2,237, 1 |
+| views check (own check) | passed | models of `scan_in[8]` up to 36.9 ps off flat timing | passed, every arc within 1.3 ps of flat timing |
 
-No run is signed off. Against the release, R15 closes the IR drop and
-keeps the antenna and port-skew rows met, but opens the clock-pin slew at
-tt and the views check, so the release stays at R11 until a run closes
-more than it opens.
+S-R16 fails only on the packets run and the checks that need it (bench,
+coverage, mutants, gatesim), on the record's excepted endpoints against
+the release's reference, and on the pending rows of electrical and clock
+slew that nothing fails under any more (the file on main has them
+removed). It closes the IR drop and electrical classes that S-R11 left
+open, and keeps every class that S-R11 met. Release
+1.0 stays R11 until `make signoff` of the release commit from a clean
+checkout, with its views, integration notes, `--release` and `--record`,
+has run on this flow; R16's stages through detailed routing come from a
+kept build folder, not from a clean checkout.
 
-What changed on main after R12, each tried in R13 to R15:
+What changed on main after R12, each tried in R13 to R16:
 
+- The ECO's first round gives every input whose farthest load stands more
+  than 100 um from its pin a buf_4 at the pin (five in R16): global
+  placement's repair had left `rst_n`, `scan_in[8]` and three more inputs
+  driving wires of 130 to 880 um, so the `rst_n` delay cell drove 196 fF
+  and the `scan_in[8]` models were off (trace T5, `runs/views-t5.rst`).
+  The placement stage's `buffer_ports` still passes such inputs by.
 - The ECO splits every clock-tree buffer above the leaves whose output
-  slew at ss is over 0.6 ns (six in R15), an antenna round whose diodes
-  find no legal site takes those diodes out and goes on, buffers placed
-  far from their loads move halfway towards them and are legalized at
-  once, and every incremental global route allows congestion (R15's
-  first attempt crashed in round 3 on one met1 overflow and a second end
-  of the incremental route).
+  slew at ss is over 0.6 ns (six in R15 and R16), and every leaf buffer of
+  registers with a clock pin over 0.20 ns at ss (four in R16), and a clock
+  gate that feeds a split buffer goes to sdlclkp_4.
+- From the ECO's second round, a logic cell or register at its largest
+  size that still drives a net over its limits gets a buf_16 (14 in R16);
+  an antenna round whose diodes find no legal site takes those diodes out
+  and goes on; buffers far from their loads move halfway towards them; and
+  every incremental global route allows congestion.
 - The macros at the north and south core edges stand 16.32 um off them
   (`edge_gap`, commit e852845), leaving four rows over each for its read
-  registers, pin buffers and diodes; no SRAM output is over its load
-  limit in S-R15. It costs 0.7 points of utilization.
+  registers, pin buffers and diodes. It costs 0.7 points of utilization.
 - After a failed build, `make signoff` counts every later step as failed
   without running it (commit 38c6551).
 - The reserved-track repair (`flow/tracks.tcl`, trace T3) closed R15's one
@@ -87,7 +100,7 @@ rtl, design, macros, parasitics, corners, exceptions, clocks, constraints,
 SDC, routing, power, LVS, DRC and goals, meets every setup, hold, recovery
 and removal check in both modes at every corner, and leaves no net over
 the antenna ratio. Open in the release (`signoff/pending` of commit 559010d;
-on main the file lists the rows of S-R15):
+on main the file lists the rows of S-R16):
 
 | open item | figure (S-R11 or R11) | cause |
 |---|---|---|
@@ -162,46 +175,52 @@ Closed with the closing run (R11):
 - Function as before: eleven of twelve bench runs pass, and the workload
   passes at gate level.
 
-Closed on main's flow since the release (runs R12 and R15):
+Closed on main's flow since the release (runs R12, R15 and R16):
 
 - Static IR drop on both rails: the supply straps continue across the die
   margin to 10 um from the north and south die edges, so the chip's met5
   straps there land on them (241 VDD and 262 VSS feed points against 197
-  and 218); VDD 2.757 % in S-R12 and 2.483 % in S-R15, against 3.013 % in
-  S-R11.
+  and 218); VDD 2.757 % in S-R12, 2.483 % in S-R15 and 2.484 % in S-R16,
+  against 3.013 % in S-R11.
+- Slew, load and fanout: no pin over its limit at any corner in either
+  mode in S-R16 (40 slew and 8 load pins in S-R11, 57 and 6 in S-R15),
+  with the edge buffers on long input nets and a buf_16 after drivers at
+  their largest size.
+- Clock-pin slew at tt: 122.89 ps in S-R16 (168.66 ps on 4 pins in S-R15),
+  with the slow leaves of the gated `clk_copy` tree split.
 - The ECO alternates resizing rounds with antenna rounds while anything
   fails, up to round 7, and an antenna round without a site for some
-  diodes goes on without them: S-R15 has no net over the antenna ratio.
-- No SRAM output is over its load limit in S-R15 (9 in S-R12), with four
-  rows over each edge macro.
-- The `clk` port-register skew is 0.349 ns in S-R15 (0.521 in S-R12) with
+  diodes goes on without them: S-R15 and S-R16 have no net over the
+  antenna ratio.
+- No SRAM output is over its load limit in S-R15 and S-R16 (9 in S-R12),
+  with four rows over each edge macro.
+- The `clk` port-register skew is 0.363 ns in S-R16 (0.521 in S-R12) with
   the slow trunks split.
 
 Open:
 
-- The packets case (W2), and with it coverage and mutants.
-- Electrical (S-R15): 57 slew pins at ss, diode pins included, worst
-  `wire5900/A` at 2.896 ns behind `rst_n_delay12360`, the shift-mode
-  removal delay cell after the `rst_n` pin, which drives 196.3 fF against
-  100.7; then the far buffers of `u_fft/u_engine_b` that the ECO moved
-  halfway towards their loads, which now take up to 2.18 ns at their
-  inputs; 6 load pins. ECO attempts so far: R9, R11, R12 and R15.
-- Clock-pin slew at tt (S-R15): 168.66 ps on 4 pins against 150, worst
-  `u_cfg_cross/config_copy[125]`, most likely behind the gated `clk_copy`
-  trunk that the ECO split; not traced further.
-- Views check (R15): the models of `scan_in[8]` differ from flat timing by
-  up to 36.9 ps at ss (tolerance 10 ps); R11 and R12 passed; not traced.
-- Record (S-R15): 1,344 excepted endpoints against the release's 1,346.
-- The rule check's trunk shapes (2,186 in R15) and its reserved-track
-  shape (1 in R15: the tracks stage is out of the chain), and the
+- The packets case (W2), and with it coverage, mutants and gatesim.
+- Record (S-R16): 1,344 excepted endpoints against the release's 1,346 in
+  `runs/signoff.csv`; the difference is one antenna diode pin on the
+  `rst_n` port net of R12 (traced; R11 has the same count), counted under
+  both reset exceptions (trace T6).
+  `--record` writes the figure again for a release.
+- The rule check's trunk shapes (2,237 in R16) and its reserved-track
+  shape (1 in R16: the tracks stage is out of the chain), and the
   utilization, as listed. Trunk nets routed alone with met1 and met2
   closed outside 1.5 um of their pins leave 174 trunk shapes against
   1,686, but the router's repair passes route them again once the signal
   nets are laid (1,873, trace T3).
+- The placement stage's `buffer_ports` passes by an input whose only load
+  is a buffer already; the ECO gives such inputs their edge buffer, and the
+  fix in the placement stage waits for a run from placement.
+- Release 1.0 on main's flow: `make signoff` of the candidate commit from a
+  clean checkout, its views, the integration notes with its figures,
+  `--release` and `--record`.
 - The port check gets both corners' SPEF from `tools/signoff.sh` and fails
-  when one is missing (commit 226f741); in R12's and R15's `make signoff`
-  it passed. In R11 it had read the ss SPEF for its ff rows too (ff mean
-  arrival 1.200 ns on `clk` against sign-off's 1.117).
+  when one is missing (commit 226f741); in R12's, R15's and R16's
+  `make signoff` it passed. In R11 it had read the ss SPEF for its ff rows
+  too (ff mean arrival 1.200 ns on `clk` against sign-off's 1.117).
 
 ## Building and testing
 
