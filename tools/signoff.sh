@@ -54,7 +54,6 @@ if [ "$failed" -ne 0 ]; then
     echo "$passed passed, $failed failed"
     exit 1
 fi
-step views make views FLOW_BUILD="$FLOW_BUILD"
 
 # FEED POINTS
 # The IR check reads the committed feed points. They are made again from
@@ -72,15 +71,29 @@ ir_sources() {
 step ir-sources ir_sources
 
 # SIGN-OFF
-step signoff verdict "$logs/signoff.out" signoff run signoff/btrx.toml -D flow="$FLOW_BUILD"
+# The sign-off command and the port check on its extraction run beside the
+# views and the other own checks, which read neither; their lines follow
+# the others' once both are done. A side that ends without its counts
+# counts as one failed step.
+side=$logs/signoff-side
+rm -f "$side.count"
+(
+    passed=0
+    failed=0
+    step signoff verdict "$logs/signoff.out" signoff run signoff/btrx.toml -D flow="$FLOW_BUILD"
+    # Sign-off's extraction at each corner of the port check, in its corner
+    # order. A missing file fails the check rather than leaving it on
+    # estimates.
+    parasitics=build/signoff/btrx/parasitics
+    spef="$parasitics/ss_100C_1v60.spef $parasitics/ff_n40C_1v95.spef"
+    step ports env FLOW_SPEF="$spef" FLOW_DB=$run/6_final.odb openroad -threads 8 -no_init -exit tools/check_ports.tcl
+    echo "$passed $failed" > "$side.count"
+) > "$side.out" 2>&1 &
+side_pid=$!
 
-# OWN CHECKS ON THE FINAL DATABASE
-# Sign-off's extraction at each corner of the port check, in its corner
-# order. A missing file fails the check rather than leaving it on estimates.
-parasitics=build/signoff/btrx/parasitics
-spef="$parasitics/ss_100C_1v60.spef $parasitics/ff_n40C_1v95.spef"
+# VIEWS AND OWN CHECKS ON THE FINAL DATABASE
+step views make views FLOW_BUILD="$FLOW_BUILD"
 step rules openroad_check tools/check_rules.tcl
-step ports env FLOW_SPEF="$spef" FLOW_DB=$run/6_final.odb openroad -threads 8 -no_init -exit tools/check_ports.tcl
 step views-check make views-check FLOW_BUILD="$FLOW_BUILD"
 step scan-shift tools/scan_shift.sh "$run/6_final.odb" "$FLOW_BUILD/sims/scan_shift"
 step reset-sim tools/reset_sim.sh "$run/6_final.odb" "$FLOW_BUILD/sims/reset"
@@ -106,6 +119,16 @@ ir_sources_fault() {
     echo "the comparison failed on a moved feed point, as it must"
 }
 step ir-sources-fault ir_sources_fault
+
+wait "$side_pid"
+cat "$side.out"
+if side_counts=$(cat "$side.count" 2>/dev/null) && [ -n "$side_counts" ]; then
+    passed=$((passed + ${side_counts% *}))
+    failed=$((failed + ${side_counts#* }))
+else
+    echo "FAIL signoff and ports: the side that ran them left no counts"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
