@@ -659,6 +659,19 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRC, LVS clean, 0 antenna nets; no slew, load or fanout pin over
      - 65,910
      - route-r16.rst
+   * - R17
+     - e7f8663 from an empty build folder (flow of a6b03c2)
+     - ``make signoff`` through the ECO (to round 7 and antenna round 7),
+       finish and GDS; stopped during the views and sign-off.
+       Every recorded figure equals R14's and R16's
+     - +0.128 (ECO)
+     - 0
+     - +0.101 ff (ECO)
+     - 0
+     - 0 markers after detailed route; 0 antenna nets after the ECO; no
+       DRC or LVS run
+     - not measured (no sign-off)
+     - route-r17.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

@@ -63,6 +63,17 @@ checkout, with its views, integration notes, `--release` and `--record`,
 has run on this flow; R16's stages through detailed routing come from a
 kept build folder, not from a clean checkout.
 
+R17 (`make signoff` of commit e7f8663 on a clean clone in an empty build
+folder, `runs/route-r17.rst`) rebuilt the block from the RTL to the GDS and
+matched R14's and R16's recorded figures at every stage, the ECO's last
+report included (+0.128 ns setup at ss, no slew or load pin over, no
+antenna net), and its final database gave the committed feed points; the
+run was stopped before its views, sign-off and own checks. From an empty
+folder `make signoff` takes about seven hours at 8 threads (111.5 minutes
+to detailed routing, 245.6 for the ECO, about an hour after the GDS), so
+the release run is completed on R17's build folder, which keeps every stage
+whose inputs are unchanged.
+
 What changed on main after R12, each tried in R13 to R16:
 
 - The ECO's first round gives every input whose farthest load stands more
@@ -214,9 +225,10 @@ Open:
 - The placement stage's `buffer_ports` passes by an input whose only load
   is a buffer already; the ECO gives such inputs their edge buffer, and the
   fix in the placement stage waits for a run from placement.
-- Release 1.0 on main's flow: `make signoff` of the candidate commit from a
-  clean checkout, its views, the integration notes with its figures,
-  `--release` and `--record`.
+- Release 1.0 on main's flow: R17, `make signoff` of the candidate commit
+  e7f8663 from a clean checkout, reached the GDS; its views, sign-off and
+  own checks, the integration notes with its figures, `--release` and
+  `--record` remain.
 - The port check gets both corners' SPEF from `tools/signoff.sh` and fails
   when one is missing (commit 226f741); in R12's, R15's and R16's
   `make signoff` it passed. In R11 it had read the ss SPEF for its ff rows
