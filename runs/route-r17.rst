@@ -80,11 +80,20 @@ the same build folder, which keeps every stage whose inputs' content is
 unchanged (here every stage through the GDS) and then builds the views and
 runs the sign-off and the own checks.
 
+Layout picture
+--------------
+
+``tools/picture.tcl`` with ``PICTURE_UNITS=1`` on R17's ``6_final.odb``
+writes ``doc/images/route-r17-units.png``, byte-identical to R16's picture.
+
 Not run
 -------
 
 The run was stopped about six hours in, during the ``views`` step and
-the sign-off run beside it. Not run or not finished, so not recorded: the
+the sign-off run beside it. The views step had written the abstract views
+(GDS, LEF, pin order, netlists; 70 s) and the ss model and SPEF (90 s), and
+was writing the tt view; the sign-off run was in its antenna and shift-mode
+timing checks. Not run or not finished, so not recorded: the
 views and their check, sign-off S-R17, the port, rule, scan-shift and
 reset checks, the fault plants, ``--release`` and ``--record``. The
 utilization of 49.2 % is the flow check's on the global placement of the

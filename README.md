@@ -12,7 +12,7 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Final layout of run R16 (floorplan of commit e852845, edge macros 16.32 um off the core edges), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r16-units.png)
+![Final layout of run R17 (make signoff of e7f8663 from an empty folder; byte-identical to R16's picture), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r17-units.png)
 
 ## Release 1.0
 
