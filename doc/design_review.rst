@@ -64,7 +64,7 @@ First review
      - serious
      - Snapshot registers that load only between transfers, a pending flag,
        a full transfer at either reset's release, status invalid after
-       ``presetn`` until the first sample.
+       ``presetn`` until the first sample taken after the release.
      - bench runs ``test=apb`` (alternating enable bursts) and
        ``test=resets``, one reset kind per seed (rst_n alone, presetn alone,
        both): each in mid-traffic with a full pass after it, and 55 resets of

@@ -474,7 +474,7 @@ Resets
      - Clears the APB side to its reset values and takes no transfer while
        low. ``clk`` keeps capturing with the configuration it last received
        until the release sends the reset values. Status reads as invalid
-       until the first sample.
+       until the first sample taken after the release.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. Both may be asserted together or overlapping.

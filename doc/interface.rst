@@ -429,7 +429,8 @@ reads back the value stored, whether or not it has reached clk yet.
      - meaning
    * - STATUS
      - 0
-     - valid: a status sample has arrived since ``presetn``
+     - valid: a status sample taken after the release of ``presetn`` has
+       arrived
    * - STATUS
      - 1
      - busy: a configuration transfer is in progress
@@ -500,10 +501,16 @@ cycles (255 ns) before the edge at which ``apb_prdata`` is registered. Each
 status word is read from one sample, and one read never mixes two samples.
 
 After ``presetn`` STATUS.valid is 0 and every status word reads 0 until the
-first sample arrives. That happens at edge 5 after the release at the
-earliest, so a read registered at edge 5 or before (completing at edge 6 or
-before) returns valid 0. While ``rst_n`` alone is low no samples are taken,
-and the status words hold the last sample with valid still 1.
+first sample arrives. pclk acknowledges the first request after the release
+without copying its sample, because clk can have taken that sample before or
+during the reset. The first sample is the next one, which clk takes after
+that acknowledge. With clk running the dropped request already stands at the
+release and is acknowledged at edge 5, and the first sample arrives at edge
+11 at the earliest and within 11 pclk and 6 clk cycles (295 ns) of the
+release (edge 13 at the func periods). A read registered at edge 11 or
+before (completing at edge 12 or before) therefore returns valid 0. While
+``rst_n`` alone is low no samples are taken, and the status words hold the
+last sample with valid still 1.
 
 Where requests meet
 -------------------
@@ -592,7 +599,7 @@ Resets
   capturing with it, until the transfer of the reset values lands, which
   the release starts (within 4 pclk and 3 clk cycles, 118 ns).
 - STATUS.valid is 0 and the status words read 0 until the first sample
-  arrives.
+  taken after the release arrives (Section Status samples).
 - The time base is not loaded by that transfer, so TIME_NOW and the
   timestamps run on.
 

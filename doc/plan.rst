@@ -148,10 +148,12 @@ transfer, so clk regains the programmed configuration without any APB write.
 clk asks for that transfer with its first status sample.
 
 ``presetn`` alone clears the APB side. Registers return to their reset values,
-the status words read as invalid (``STATUS.valid`` is 0, every status word 0)
-until the first status sample arrives, and the release starts a full
-configuration transfer of the reset values. The clk domain keeps running with
-the configuration it last received until that transfer lands.
+and the release starts a full configuration transfer of the reset values. The
+clk domain keeps running with the configuration it last received until that
+transfer lands. Its status request stands through the reset with a sample
+taken before or during it, and pclk drops that sample. The status words
+therefore read as invalid (``STATUS.valid`` is 0, every status word 0) until
+a sample that clk takes after the release arrives.
 
 Minimum reset lengths. ``rst_n`` must stay low for at least 8 clk cycles and
 at least 4 pclk cycles. ``presetn`` must stay low for at least 4 pclk cycles
@@ -1276,7 +1278,10 @@ Status (``cfg_cross`` to ``apb_regs``, 151 bits). ``agc_code``,
 ``syncL_found`` pulses, kept in ``cfg_cross``) and ``us_time`` are sampled at
 one edge, and a new sample starts as soon as the previous one is
 acknowledged. The top bit marks the first sample after ``rst_n``, which is
-clk's request for the configuration.
+clk's request for the configuration. After ``presetn``, pclk acknowledges the
+first request without copying the sample or setting valid, and keeps only
+the top bit, so that a dropped sample marked first still sets pending. A
+flag that ``presetn`` sets and the acknowledge clears marks that request.
 
 The bit order of both snapshots is set in ``apb_regs`` and ``cfg_cross``.
 Transfer times and the register behaviour are in the interface notes,

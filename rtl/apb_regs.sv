@@ -179,7 +179,7 @@ module apb_regs #(
   logic snap_load;
   logic clk_snap;
   logic status_first;
-  logic status_copied;
+  logic status_arrived;
   logic load_request;
   logic time_toggle;
 
@@ -199,8 +199,9 @@ module apb_regs #(
   end
 
   // A status sample marked first means that the clk domain has left reset
-  // and needs the whole configuration again. Time loads requested between
-  // two snapshots merge into one, carried as a change of the toggle.
+  // and needs the whole configuration again, also when its data is dropped.
+  // Time loads requested between two snapshots merge into one, carried as a
+  // change of the toggle.
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       pending      <= 1'b1;
@@ -209,7 +210,7 @@ module apb_regs #(
       time_toggle  <= 1'b0;
       cfg_req      <= 1'b0;
     end else begin
-      pending      <= (pending & ~snap_load) | config_write | (status_copied & status_first);
+      pending      <= (pending & ~snap_load) | config_write | (status_arrived & status_first);
       load_request <= (load_request & ~snap_load) | (write & sel_ctrl & apb_pwdata[16]);
       if (snap_load)
         snap_first <= 1'b0;
@@ -224,7 +225,10 @@ module apb_regs #(
 
   // STATUS TRANSFER
   logic        st_req_sync;
+  logic        status_arrive;
   logic        status_copy;
+  logic        status_skip;
+  logic        clk_first;
   logic        clk_status;
   logic        status_valid;
   logic [5:0]  agc_code;
@@ -236,32 +240,43 @@ module apb_regs #(
 
   sync2 u_sync_st_req (.clk(pclk), .rst_n(rst_n), .d(st_req), .q(st_req_sync));
 
-  assign status_copy = st_req_sync & ~st_ack;
+  // The first request after presetn is acknowledged without a copy, because
+  // clk can have taken its sample before or during the reset. Its first
+  // bit is still taken, for pending.
+  assign status_arrive = st_req_sync & ~st_ack;
+  assign status_copy   = status_arrive & ~status_skip;
 
-  clock_gate u_gate_status (.clk(pclk), .enable(status_copy | in_reset), .test_enable(scan_en), .gated_clk(clk_status));
+  clock_gate u_gate_first  (.clk(pclk), .enable(status_arrive | in_reset), .test_enable(scan_en), .gated_clk(clk_first));
+  clock_gate u_gate_status (.clk(pclk), .enable(status_copy | in_reset),   .test_enable(scan_en), .gated_clk(clk_status));
+
+  always_ff @(posedge clk_first or negedge rst_n) begin
+    if (!rst_n) status_first <= 1'b0;
+    else        status_first <= st_snap[150];
+  end
 
   always_ff @(posedge clk_status or negedge rst_n) begin
     if (!rst_n) begin
-      agc_code     <= 6'd0;
-      drop_count   <= 32'd0;
-      rec_count    <= 32'd0;
-      sync_count   <= 32'd0;
-      time_now     <= 48'd0;
-      status_first <= 1'b0;
+      agc_code   <= 6'd0;
+      drop_count <= 32'd0;
+      rec_count  <= 32'd0;
+      sync_count <= 32'd0;
+      time_now   <= 48'd0;
     end else begin
-      {status_first, time_now, sync_count, rec_count, drop_count, agc_code} <= st_snap;
+      {time_now, sync_count, rec_count, drop_count, agc_code} <= st_snap[149:0];
     end
   end
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
-      st_ack        <= 1'b0;
-      status_copied <= 1'b0;
-      status_valid  <= 1'b0;
+      st_ack         <= 1'b0;
+      status_skip    <= 1'b1;
+      status_arrived <= 1'b0;
+      status_valid   <= 1'b0;
     end else begin
-      st_ack        <= st_req_sync;
-      status_copied <= status_copy;
-      status_valid  <= status_valid | status_copy;
+      st_ack         <= st_req_sync;
+      status_skip    <= status_skip & ~st_ack;
+      status_arrived <= status_arrive;
+      status_valid   <= status_valid | status_copy;
     end
   end
 
