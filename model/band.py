@@ -32,6 +32,8 @@ class Packet:
     access: list = field(default_factory=list)
     header: list = field(default_factory=list)
     payload: list = field(default_factory=list)     # payload bits in air order
+    lead: int = LEAD                 # samples of carrier ahead of the preamble
+    index: float = bt.GFSK_INDEX
 
     @property
     def edr(self):
@@ -74,7 +76,7 @@ class Packet:
 
     @property
     def first(self):
-        return self.start - LEAD
+        return self.start - self.lead
 
     def expected_payload(self):
         """Payload as captured: GFSK bits, or EDR phase codes with code bit 0 first."""
@@ -84,7 +86,7 @@ class Packet:
 
 
 def make_packet(rng, channel, kind, start, payload_bytes=None, guard_us=None,
-                offset_hz=None, amplitude=1.0):
+                offset_hz=None, amplitude=1.0, lead=LEAD, index=bt.GFSK_INDEX):
     lap = int(rng.integers(0, 1 << 24))
     uap = int(rng.integers(0, 256))
     lt_addr = int(rng.integers(1, 8))
@@ -95,7 +97,7 @@ def make_packet(rng, channel, kind, start, payload_bytes=None, guard_us=None,
     if offset_hz is None:
         offset_hz = float(rng.uniform(-30e3, 30e3))
     packet = Packet(channel, kind, start, lap, uap, lt_addr, payload_bytes, guard_us,
-                    offset_hz, float(rng.uniform(0, 2 * np.pi)), amplitude)
+                    offset_hz, float(rng.uniform(0, 2 * np.pi)), amplitude, lead=lead, index=index)
 
     flow, arqn, seqn = (int(b) for b in rng.integers(0, 2, 3))
     packet.access = bt.access_code(lap)
@@ -170,8 +172,8 @@ def waveform(packet):
     """Complex baseband of one packet, amplitude 1, from sample packet.first."""
     total = packet.end - packet.first
     gfsk_bits = packet.access + packet.header + ([] if packet.edr else packet.payload)
-    after = total - LEAD - SYMBOL * len(gfsk_bits)
-    phase = gfsk_phase(gfsk_bits, LEAD, after)
+    after = total - packet.lead - SYMBOL * len(gfsk_bits)
+    phase = gfsk_phase(gfsk_bits, packet.lead, after, packet.index)
     signal = np.exp(1j * phase)
 
     if packet.edr:
@@ -193,8 +195,10 @@ def waveform(packet):
         dpsk = np.convolve(impulses, SRRC, mode="same")[origin:origin + total]
         signal[switch:] = dpsk[switch:]
 
+    # a lead shorter than the ramp takes the whole lead to ramp up
+    rise = min(RAMP, packet.lead)
     envelope = np.ones(total)
-    envelope[:RAMP] = ramp(RAMP)
+    envelope[:rise] = ramp(rise)
     envelope[total - RAMP:] = ramp(RAMP)[::-1]
     t = np.arange(total) / SAMPLE_RATE
     carrier = np.exp(1j * (2 * np.pi * packet.offset_hz * t + packet.phase))
