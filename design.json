@@ -84,8 +84,8 @@
       "+test=raw +then=burst",
       "+test=timewrap +then=drift",
       "+test=stall +then=strong",
-      "+test=apb +seed=1",
-      "+test=apb +seed=2",
+      "+test=apb +seed=1 +then=clean",
+      "+test=apb +seed=2 +then=offset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3 +then=realign",

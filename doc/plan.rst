@@ -1310,7 +1310,12 @@ access code and HEC sample data of the specification (Vol 2, Part G, Sections
      - 1 Msym/s, BR and EDR
      - Vol 2, Part A, Section 3
    * - GFSK
-     - BT = 0.5, modulation index 0.28 to 0.35 (0.32 in the stimulus)
+     - BT = 0.5, modulation index 0.28 to 0.35 (0.32 in the stimulus but
+       for the offset case)
+     - Vol 2, Part A, Section 3.1
+   * - transmitter tolerances
+     - carrier within 75 kHz of its channel at the start of a packet,
+       symbol clock within 20 ppm
      - Vol 2, Part A, Section 3.1
    * - sync word code
      - (64,30) expurgated block code, g(D) = 260534236651 (octal, g34 first)
@@ -2012,7 +2017,12 @@ is in ``apb.hex``), a word with the channel in bits 31:24 and the number of
 sample pairs in bits 23:0, then the pairs, ``s0`` first. The drift, align
 and rawdrift cases resample each packet for a symbol clock 40 ppm slow or
 fast against the sample clock, from the packet's first sample, and the slip
-case its three fast packets for 2,500 ppm. In the realign
+case its three fast packets for 2,500 ppm. The offset case gives each packet
+its own symbol clock error within 20 ppm, carrier offset within 75 kHz,
+modulation index from 0.28 to 0.35 and 0.5 to 2.5 us of carrier ahead of
+the preamble, and the clean case has EDR packets with ideal carrier and
+clock over every start phase and the whole guard range. Both put each channel on air alone,
+at 10 LSB with 0.3 LSB of noise. In the realign
 case the lines from line 4's value on are the stimulus after the release of
 ``rst_n``, counted as a fresh start, and ``expect.hex`` holds only the
 packets after the release.
@@ -2064,6 +2074,14 @@ and runs a second test.
      - workload
      - reset values, every register and unmapped address, enable bursts in
        mid-traffic, two passes with complementary enables
+   * - ``+then=clean`` on seed 1
+     - clean
+     - 2-DH1 and 3-DH1 with ideal carrier and clock over every start
+       phase and the whole guard range, every code exact
+   * - ``+then=offset`` on seed 2
+     - offset
+     - BR and EDR packets up to 75 kHz off their channel, modulation index
+       0.28 to 0.35, clock errors up to 20 ppm, short carrier leads
    * - ``+test=resets``, seeds 1, 2 and 3
      - workload
      - rst_n alone, presetn alone and both together, one per seed: in

@@ -14,6 +14,9 @@ GFSK_BT = 0.5
 GFSK_INDEX_MIN = 0.28
 GFSK_INDEX_MAX = 0.35
 GFSK_INDEX = 0.32                       # nominal value used by the stimulus
+# v5.4 Vol 2 Part A Section 3.1: initial carrier offset and symbol timing error
+CARRIER_TOLERANCE_HZ = 75e3
+SYMBOL_CLOCK_TOLERANCE = 20e-6
 
 # ACCESS CODE
 # v5.4 Vol 2 Part B Section 6.3.3.1: (64,30) expurgated block code,

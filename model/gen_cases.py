@@ -58,9 +58,9 @@ def ctrl(raw_channel=None):
     return value
 
 
-def base_config(raw_channel=None, max_symbols=MAX_SYMBOLS):
+def base_config(raw_channel=None, max_symbols=MAX_SYMBOLS, threshold=CARRIER_THRESHOLD):
     writes = [(CH_EN[0], 0xFFFFFFFF), (CH_EN[1], 0xFFFFFFFF), (CH_EN[2], 0x00007FFF),
-              (CARRIER, CARRIER_THRESHOLD | (LOSS_LENGTH << 16)), (MAXLEN, max_symbols)]
+              (CARRIER, threshold | (LOSS_LENGTH << 16)), (MAXLEN, max_symbols)]
     return writes, ctrl(raw_channel)
 
 
@@ -482,6 +482,110 @@ def build_rawdrift(rng):
     return case
 
 
+# ISOLATED PACKETS
+# One packet on every channel, in four windows of every fourth channel with
+# the set moved on by one channel a window, so that no neighbour is ever on
+# air. The packets are stronger than in the other cases and carry noise, and
+# the carrier threshold keeps its ratio to the channel sample magnitude.
+ISOLATED_AMPLITUDE = 10.0
+ISOLATED_NOISE = 0.3             # LSB rms on I and on Q
+ISOLATED_WINDOWS = 4
+ISOLATED_SPREAD = 8              # start spread within a window, symbols
+
+
+def isolated_channels():
+    return [channel for window in range(ISOLATED_WINDOWS) for channel in range(window, bt.CHANNELS, ISOLATED_WINDOWS)]
+
+
+def spread(rng, low, high, count):
+    """count values from low to high, both ends included, in random order."""
+    return [float(value) for value in rng.permutation(np.linspace(low, high, count))]
+
+
+def isolated_case(rng, name, packets, errors=None):
+    """Windows one after another, each as long as its longest packet and the start spread.
+
+    Each window begins on a whole symbol, so a packet keeps its start modulo
+    one symbol from the builder.
+    """
+    windows = {}
+    for packet in packets:
+        windows.setdefault(packet.channel % ISOLATED_WINDOWS, []).append(packet)
+    first = START
+    for window in range(ISOLATED_WINDOWS):
+        members = windows[window]
+        lead = band.SYMBOL * -(-max(packet.lead for packet in members) // band.SYMBOL)
+        for packet in members:
+            packet.start += first + lead
+        first = band.SYMBOL * -(-(max(packet.end for packet in members) + WINDOW_GUARD) // band.SYMBOL)
+    case = Case(name, first + 20 * band.SYMBOL, packets)
+    signal = drifted_band(packets, case.samples, errors) if errors else band.band(packets, case.samples)
+    noise = rng.normal(0.0, ISOLATED_NOISE, (2, case.samples))
+    case.notes["signal"] = signal * ISOLATED_AMPLITUDE + noise[0] + 1j * noise[1]
+    case.notes["threshold"] = round(CARRIER_THRESHOLD * ISOLATED_AMPLITUDE / AMPLITUDE)
+    return case
+
+
+def isolated_length(rng, kind, largest):
+    if kind in ("POLL", "NULL"):
+        return None
+    if kind == "3-DH1":
+        return int(rng.choice([n for n in range(2, largest + 1, 3)]))
+    return int(rng.integers(4, largest + 1))
+
+
+def build_clean(rng):
+    # 2-DH1 and 3-DH1 with ideal carrier and clock. The starts take 79 of the
+    # 80 values modulo one symbol, which meets every phase of the channel
+    # sample grid, and the guards step through 4.75 to 5.25 us; both are
+    # shuffled against the channels.
+    channels = isolated_channels()
+    phases = [int(value) for value in rng.permutation(len(channels))]
+    guards = spread(rng, bt.EDR_GUARD_MIN_US, bt.EDR_GUARD_MAX_US, bt.CHANNELS)
+    packets = []
+    for number, channel in enumerate(channels):
+        kind = ("2-DH1", "3-DH1")[number % 2]
+        start = band.SYMBOL * int(rng.integers(0, ISOLATED_SPREAD)) + phases[number]
+        guard = round(guards[number] * band.SYMBOL) / band.SYMBOL
+        packets.append(band.make_packet(rng, channel, kind, start, payload_bytes=isolated_length(rng, kind, 14),
+                                        guard_us=guard, offset_hz=0.0))
+    return isolated_case(rng, "clean", packets)
+
+
+# Carrier offset, modulation index, symbol clock error and carrier lead each
+# step from one limit to the other within every packet kind, shuffled, so
+# that every kind meets both ends of each range with either sign.
+OFFSET_KINDS = ("DH1", "POLL", "2-DH1", "NULL", "3-DH1", "DH1", "2-DH1", "3-DH1")
+LEAD_RANGE = (band.SYMBOL // 2, 5 * band.SYMBOL // 2)
+
+
+def build_offset(rng):
+    channels = isolated_channels()
+    kinds = [OFFSET_KINDS[number % len(OFFSET_KINDS)] for number in range(len(channels))]
+    groups = {}
+    for number, kind in enumerate(kinds):
+        groups.setdefault(kind.replace("NULL", "POLL"), []).append(number)
+    offsets, indices, errors, leads = {}, {}, {}, {}
+    for members in groups.values():
+        count = len(members)
+        ranges = ((offsets, -bt.CARRIER_TOLERANCE_HZ, bt.CARRIER_TOLERANCE_HZ),
+                  (indices, bt.GFSK_INDEX_MIN, bt.GFSK_INDEX_MAX),
+                  (errors, -bt.SYMBOL_CLOCK_TOLERANCE, bt.SYMBOL_CLOCK_TOLERANCE),
+                  (leads, *LEAD_RANGE))
+        for table, low, high in ranges:
+            table.update(zip(members, spread(rng, low, high, count)))
+    packets = []
+    clock = {}
+    for number, (channel, kind) in enumerate(zip(channels, kinds)):
+        start = int(rng.integers(0, ISOLATED_SPREAD * band.SYMBOL))
+        guard = int(rng.integers(380, 421)) / band.SYMBOL if kind.startswith(("2-", "3-")) else None
+        packets.append(band.make_packet(rng, channel, kind, start, payload_bytes=isolated_length(rng, kind, 12),
+                                        guard_us=guard, offset_hz=offsets[number], lead=round(leads[number]),
+                                        index=indices[number]))
+        clock[channel] = errors[number]
+    return isolated_case(rng, "offset", packets, clock)
+
+
 BUILDERS = {
     "workload": (build_workload, 101),
     "packets": (build_packets, 1130),
@@ -496,6 +600,8 @@ BUILDERS = {
     "realign": (build_realign, 1111),
     "slip": (build_slip, 1212),
     "rawdrift": (build_rawdrift, 1313),
+    "clean": (build_clean, 1535),
+    "offset": (build_offset, 1515),
 }
 
 
@@ -539,7 +645,8 @@ def build(name):
         case.i, case.q, clipped = band.quantize(signal, 1.0)
     case.notes["clipped"] = clipped
 
-    writes, control = base_config(case.raw_channel, case.notes.get("max_symbols", MAX_SYMBOLS))
+    writes, control = base_config(case.raw_channel, case.notes.get("max_symbols", MAX_SYMBOLS),
+                                  case.notes.get("threshold", CARRIER_THRESHOLD))
     if name == "agc":
         writes.append((AGC_CFG, case.notes["agc_window"]))
         codes = agc_codes(case.i, case.q, case.notes["agc_window"])

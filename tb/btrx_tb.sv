@@ -2788,6 +2788,8 @@ module btrx_tb;
         checks.slip_record = '{11, 36, 42, -1};
       end
       "rawdrift": checks.raw_stream = 1'b1;
+      "clean":    ;
+      "offset":   ;
       default:    return 1'b0;
     endcase
     return 1'b1;
