@@ -140,7 +140,7 @@ ir-sources: finish
 	@grep -E '^(PASS|VDD|VSS)' $(FLOW_BUILD)/logs/ir-sources.log
 
 # CHECKS
-.PHONY: ci signoff cases cases-check bench early sims sim-faults
+.PHONY: ci signoff cases cases-check cases-taps bench early sims sim-faults
 
 ci:
 	@tools/ci.sh
@@ -155,6 +155,10 @@ cases:
 
 cases-check:
 	python3 model/gen_cases.py --check
+
+# The clean and offset cases through the model at every allowed TAPS.
+cases-taps:
+	python3 model/check_taps.py
 
 bench:
 	signoff run signoff/btrx.toml --only lock,design,bench

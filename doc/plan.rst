@@ -1310,8 +1310,8 @@ access code and HEC sample data of the specification (Vol 2, Part G, Sections
      - 1 Msym/s, BR and EDR
      - Vol 2, Part A, Section 3
    * - GFSK
-     - BT = 0.5, modulation index 0.28 to 0.35 (0.32 in the stimulus but
-       for the offset case)
+     - BT = 0.5, modulation index 0.28 to 0.35 (0.32 in every case but
+       offset)
      - Vol 2, Part A, Section 3.1
    * - transmitter tolerances
      - carrier within 75 kHz of its channel at the start of a packet,
@@ -2021,10 +2021,11 @@ case its three fast packets for 2,500 ppm. The offset case gives each packet
 its own symbol clock error within 20 ppm, carrier offset within 75 kHz,
 modulation index from 0.28 to 0.35 and 0.5 to 2.5 us of carrier ahead of
 the preamble, and the clean case has EDR packets with ideal carrier and
-clock over every start phase and the whole guard range. Both put each channel on air alone,
-at 10 LSB with 0.3 LSB of noise. In the realign
-case the lines from line 4's value on are the stimulus after the release of
-``rst_n``, counted as a fresh start, and ``expect.hex`` holds only the
+clock over every start phase and the whole guard range. Both put each
+channel on air alone, at 10 LSB with 0.3 LSB of noise, and
+``model/check_taps.py`` runs them through the model at TAPS 4, 5 and 6. In
+the realign case the lines from line 4's value on are the stimulus after the
+release of ``rst_n``, counted as a fresh start, and ``expect.hex`` holds only the
 packets after the release.
 
 A packet block in ``expect.hex`` is: a word ``{channel[7:0], kind[3:0],

@@ -34,6 +34,7 @@ verdict() {
 step constants python3 model/bluetooth.py
 step bankmap python3 model/bankmap.py
 step cases python3 model/gen_cases.py --check
+step cases-taps python3 model/check_taps.py
 step lane-layout python3 model/lane.py
 step cturn-unit make unit
 step signoff-function verdict build/ci/signoff-function.out \
