@@ -80,13 +80,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=packets +then=align",
+      "+test=packets",
       "+test=raw +then=burst",
       "+test=timewrap +then=drift",
       "+test=stall +then=strong",
       "+test=apb +seed=1 +then=clean",
       "+test=apb +seed=2 +then=offset",
-      "+test=resets +seed=1",
+      "+test=resets +seed=1 +then=align",
       "+test=resets +seed=2",
       "+test=resets +seed=3 +then=realign",
       "+test=agc +seed=1 +then=rawdrift",

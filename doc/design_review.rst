@@ -215,9 +215,11 @@ review of the plan. W1 and W2 led to the changes reviewed below.
        packets case from 45 to 70 of 79 in the model. Every missed sync
        word is free of errors at the best fixed timing, so the acquisition
        under two neighbours about 16 dB down is what limits it.
-     - bench run ``test=packets,then=align``: 7 sync words missed and 2
-       captures with a wrong bit, the same packets as the model (run L1);
-       listed as open
+     - bench run ``test=packets``: 7 sync words missed and a wrong header
+       bit on channel 38, the same packets as the model (run L1); listed as
+       open. Channel 8's capture, which loses a payload symbol at the
+       alignment limit after a false acquisition step, is traced in model
+       run M3
    * - W3
      - A lone channel with an amplitude above about 60 LSB of the converter's
        128 saturated the FFT output, since the channelizer's gain was about
@@ -279,8 +281,8 @@ rule were reviewed as a change to the plan before their RTL and scripts.
        samples against 1 + 0.5 + 0.23.
      - case ``align`` (40 ppm fast and slow, guards of 4.75 and 5.25 us,
        starts stepped through a pair, four channels holding a = 2 through
-       their EDR payload), bench run ``test=packets,then=align``: align
-       exact (L2); case ``realign`` (a reset with channel 20 at a = 2);
+       their EDR payload), bench run ``test=resets,seed=1,then=align``: align
+       exact (M3); case ``realign`` (a reset with channel 20 at a = 2);
        passes (L2)
    * - A4
      - A fine timing loop alone cannot move half a sample within the four

@@ -2044,7 +2044,9 @@ Bench runs
 
 The bench has twelve runs, listed in ``design.json``. Each ends with
 ``BENCH PASS`` or ``BENCH FAIL``, and a run with ``+then`` resets both domains
-and runs a second test.
+and runs a second test. Both tests count towards the run's one verdict, and
+an open item in the sign-off list covers a whole run. A test is therefore
+chained only onto a test that passes.
 
 .. list-table::
    :header-rows: 1
@@ -2056,10 +2058,9 @@ and runs a second test.
      - workload
      - every packet exact on all 79 channels, no loss, the counters;
        ``FIGURE cycles``, ``channels`` and ``dropped``
-   * - ``+test=packets +then=align``
-     - packets, align
-     - every packet exact with all neighbours on air, header end at bit 58;
-       long EDR packets at 40 ppm through every alignment
+   * - ``+test=packets``
+     - packets
+     - every packet exact with all neighbours on air, header end at bit 58
    * - ``+test=raw +then=burst``
      - raw, burst
      - raw samples bit for bit, also with the raw channel moved through
@@ -2087,6 +2088,10 @@ and runs a second test.
      - workload
      - rst_n alone, presetn alone and both together, one per seed: in
        mid-traffic with a full pass after, and the reset sweep
+   * - ``+then=align`` on seed 1
+     - align
+     - long EDR packets at 40 ppm through every alignment, every packet
+       exact
    * - ``+then=realign`` on seed 3
      - realign
      - a rst_n pulse in a packet held at alignment 2, then packets from the

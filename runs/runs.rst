@@ -486,6 +486,19 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      -
      - model-m2.rst: every record equal to the RTL's in eight cases, slip 7
        of 10 exact and 3 flagged
+   * - M3
+     - 17599de
+     - model trace of channel 8 in the packets case; bench with align
+       chained onto test=apb,seed=2: eleven of twelve runs pass, packets 70
+       of 79 with channel 8 flagged
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m3.rst: a false acquisition step in the slot that completes the
+       sync word takes channel 8 past the alignment limit
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the

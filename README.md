@@ -210,7 +210,8 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 
 Open:
 
-- The packets case (W2), and with it coverage, mutants and gatesim.
+- The packets case (W2, and channel 8's lost symbol after a false
+  acquisition step, model run M3), and with it coverage, mutants and gatesim.
 - Record (S-R16): 1,344 excepted endpoints against the release's 1,346 in
   `runs/signoff.csv`; the difference is one antenna diode pin on the
   `rst_n` port net of R12 (traced; R11 has the same count), counted under
