@@ -1714,7 +1714,12 @@ vote is cast when ``|fb| > 2 |fc| + 32`` and cleared when
 ``|fc| > |fb| + 8``. A second vote, or a single one with
 ``|fb| > 4 |fc| + 64``, moves t by 256 (one sample, half a symbol) instead
 of the loop's step, at most once until the next low symbol, which the lock
-bit records.
+bit records. During the offset estimate (Frequency loop) only a symbol that
+makes an estimate counts for the vote. The step stores as B the phase
+interpolated at the old centre, which is the new boundary, so that the
+decision after the step spans one symbol. A step taken in the slot that
+completes a sync word comes too late for that word and is taken back, so
+the header starts at the centre that found it.
 
 **EDR payload.** With r the residual of the DPSK decision (below) and s the
 sign of the decided change's sine (+1 for codes 1 to 3, -1 for 5 to 7, 0
@@ -1734,10 +1739,29 @@ Frequency loop
 F has 9 bits, signed (+-125 kHz), and saturates.
 
 - GFSK modes: on a symbol that counts for the timing loop, F grows by
-  D >> 4 when the bit just decided differs from the bit before it.
-  Transitions alternate in sign, so the modulation cancels.
-- In search F is held in 7 bits as F >> 2, and a decision change of 3 pi/4
-  or more (``|D| >= 768``), which no GFSK symbol makes, clears it.
+  ``(D + 8) >> 4`` (D / 16 to the nearest) when the bit just decided differs
+  from the bit before it. Transitions alternate in sign, so the modulation
+  cancels, and the rounding lets the loop settle on the offset.
+- In search F is held in 7 bits as ``(F + 2) >> 2``, saturated, and a
+  decision change of 3 pi/4 or more (``|D| >= 768``), which no GFSK symbol
+  makes, clears it.
+- Offset estimate in search. The transitions only cancel the modulation once
+  the decisions are right, and from about 40 kHz an offset alone decides the
+  weak bits of the preamble. So from a low symbol on, F is taken from the
+  carrier itself: ``F = 4 (p - P)``, saturated to 9 bits, with p the phase
+  of the newest sample and P that of the sample four before it (two
+  symbols). Over the unmodulated carrier this is the offset, and over the
+  alternating preamble too, at any timing. The estimate needs the carrier
+  on this symbol, on the one before it with move 1, and no raise between
+  them; on a lowered pair p is the phase of ``s0``. It replaces F for the
+  symbol's own decision, timing error and vote, and the transitions do not
+  move F meanwhile. An estimate with ``|D| >= 768`` clears F and counts as
+  none. The estimates go on while the carrier is unmodulated and for two
+  symbols after the first one, with an estimate made before or on it,
+  whose ``|fb|`` or ``|fc|`` exceeds 48. The preamble and the first sync
+  bit alternate, so the last estimate lies within them whatever the
+  carrier's lead, and the sync word that follows is decided with the
+  offset removed.
 - In guard F holds, so the header's estimate reaches the EDR payload.
 - EDR payload: F moves by one unit towards the residual r, on symbols that
   hold the carrier, from the first payload symbol on.
@@ -1839,13 +1863,38 @@ sample) in search, so that a zero field is the middle of the pair.
    * - 11
      - vote
    * - 18:12
-     - F >> 2, signed
+     - (F + 2) >> 2, signed
    * - 25:19
      - B >> 1
    * - 32:26
      - L >> 1
    * - 95:33
-     - window, the last 63 decisions, bit 95 the newest
+     - window, the last 63 decisions, bit 95 the newest; during the offset
+       estimate, bits 41:33 as below
+
+A low symbol leaves only a marker, a 1 in window bit 62 (state bit 95), and
+clears the rest of the window. While the carrier is unmodulated the marker
+stays there, and after that it moves down with the decisions, so the offset
+estimate runs while window bits 59:9 (state bits 92:42) are clear, and the
+carrier counts as unmodulated while bits 61:9 are. Until the marker has moved
+about 50 places no decision reaches bits 8:0, which meanwhile hold:
+
+.. list-table:: Window bits 8:0 during the offset estimate
+   :header-rows: 1
+
+   * - state bits
+     - field
+   * - 39:33
+     - P >> 1, the phase of the sample four before the newest (the last L)
+   * - 40
+     - P can be used: the symbol that wrote it held the carrier with move 1
+       and no raise
+   * - 41
+     - an estimate has been made since the low symbol
+
+State bits 95:64 arrive three stages after bits 63:0 (Pipeline), so the lane
+forms the decision change, the timing error and fb and fc both with F and
+with the estimate, and picks one once the marker's region is known.
 
 .. list-table:: Header, BR payload and end after GFSK (modes 1, 3 and 5)
    :header-rows: 1

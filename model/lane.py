@@ -66,6 +66,8 @@ FREQ_FRAC = 3                   # F in 1/8 phase LSB per symbol
 GFSK_SHIFT = 4
 FREQ_IMPLAUSIBLE = 96 << FREQ_FRAC      # |D| of 3 pi/4 or more clears F in search
 VOTE_MARGIN = 4 << FREQ_FRAC
+OPEN_SYMBOLS = 2                # symbols of the offset estimate after modulation begins
+OPEN_MODULATION = 6 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is modulated
 SEARCH_GAIN = 1                 # T -= e >> gain, T in 1/256 sample, e in 1/8 LSB per sample
 TRACK_GAIN = 3
 EDR_GAIN = 1
@@ -330,6 +332,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         bound = v.get("bound", 0)
         late = v.get("late", 0)
     fraction = max(0, min(15, time >> 4))
+    window_in = v.get("window", 0)
 
     # phases and carrier
     first = interpolate(s0, s1, fraction) if edr else s0
@@ -359,6 +362,20 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     error_out = v.get("error", 0)
     sign_out = v.get("sign", 0)
 
+    # In the first symbols after a low one the window's oldest bits hold the phase of the
+    # sample four before the newest, and F is taken from the change over those four samples.
+    # The marker bit stays at the newest place until the carrier is modulated.
+    opening = mode == MODE_SEARCH and bits_of(window_in, 9, 53) == 0
+    fast = mode == MODE_SEARCH and bits_of(window_in, 9, 53 - OPEN_SYMBOLS) == 0
+    had_estimate = bits_of(window_in, 8, 1)
+    estimated = 0
+    if fast and carrier and bits_of(window_in, 7, 1) and v["move"] in (MOVE_NONE, MOVE_LOWERED):
+        newest = phase1 if v["move"] == MOVE_NONE else phase0
+        earlier = bits_of(window_in, 0, 7) << 1
+        freq = clamp(signed(newest - earlier, PHASE_BITS) << 2, 9)
+        estimated = 1
+    modulated = 0
+
     if not edr:
         # GFSK decision of the last symbol, from boundary to boundary
         if v["move"] == MOVE_LOWERED:
@@ -385,7 +402,10 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         # whole-sample acquisition step
         vote = v.get("vote", 0)
         lock = v.get("lock", 0)
-        if mode == MODE_SEARCH and valid:
+        plausible = abs(decision_change) < FREQ_IMPLAUSIBLE
+        if opening and plausible and (had_estimate or estimated) and max(abs(at_boundary), abs(at_centre)) > OPEN_MODULATION:
+            modulated = 1
+        if mode == MODE_SEARCH and valid and (estimated or not fast):
             if abs(at_boundary) > VOTE_RATIO * abs(at_centre) + VOTE_MARGIN:
                 strong = abs(at_boundary) > STRONG_RATIO * abs(at_centre) + STRONG_MARGIN
                 if (vote or strong) and not lock:
@@ -400,10 +420,11 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
 
         # frequency loop on GFSK transitions
         last = (v["window"] >> 62) & 1 if mode == MODE_SEARCH else v["last"]
-        if valid and mode not in (MODE_GUARD, MODE_END_BR) and decision != last:
-            freq = clamp(freq + (decision_change >> GFSK_SHIFT), 9)
-        if mode == MODE_SEARCH and abs(decision_change) >= FREQ_IMPLAUSIBLE:
+        if valid and not fast and mode not in (MODE_GUARD, MODE_END_BR) and decision != last:
+            freq = clamp(freq + ((decision_change + (1 << (GFSK_SHIFT - 1))) >> GFSK_SHIFT), 9)
+        if mode == MODE_SEARCH and not plausible:
             freq = 0
+            estimated = 0
         bits = decision
 
         # EDR sync sequence on the interpolated phase of the centre
@@ -461,11 +482,16 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         if low:
             time_next, align, move = 128, 0, MOVE_INVALID
             vote, lock = 0, 0
+            window = 1 << 62
         elif is_sync(full):
             found = 1
             next_mode = MODE_HEADER
             loss, retry, head, syms, held = 0, 0, 1, 0, 32
             acc = full >> 32
+            # a step in the slot that completes the sync word comes too late for it
+            if lock and not v["lock"]:
+                time_next -= 256
+                lock = 0
     elif loss_end or max_end:
         next_mode = MODE_END_EDR if edr else MODE_END_BR
         if mode == MODE_GUARD:
@@ -493,6 +519,12 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         if not edr and not carrier:
             move = MOVE_INVALID if move == MOVE_NONE else move
 
+    if fast and next_mode == MODE_SEARCH and not low:
+        if opening and not modulated:
+            window = 1 << 62
+        following = carrier and v["move"] == MOVE_NONE and not raised
+        window = (window & ~0x1FF) | (late >> 1) | (int(following) << 7) | ((had_estimate | estimated) << 8)
+
     # request
     if next_mode != MODE_SEARCH:
         ending = next_mode in (MODE_END_BR, MODE_END_EDR)
@@ -518,8 +550,9 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     # pack
     out = {"mode": next_mode, "loss": loss, "retry": retry, "head": head, "held": held, "acc": acc}
     if next_mode == MODE_SEARCH:
-        out.update(time=time_field(time_next, MODE_SEARCH), move=move, vote=vote, lock=lock, freq=clamp(freq >> 2, 7),
-                   bound=boundary >> 1, late=(phase0 if raised else phase1) >> 1, window=window)
+        stepped = step == 256 and lock
+        out.update(time=time_field(time_next, MODE_SEARCH), move=move, vote=vote, lock=lock, freq=clamp((freq + 2) >> 2, 7),
+                   bound=(centre_out if stepped else boundary) >> 1, late=(phase0 if raised else phase1) >> 1, window=window)
     elif next_mode in (MODE_EDR, MODE_END_EDR):
         out.update(time=time_field(time_next, next_mode), skip=int(move == MOVE_SKIP), freq=freq, centre=centre_out,
                    error=error_out, sign=sign_out, syms=syms)
@@ -541,7 +574,7 @@ def grant(state, request, granted):
     v = unpack(state)
     if request.type == TYPE_END:
         freq = v["freq"]
-        return pack({"mode": MODE_SEARCH, "freq": clamp(freq >> 2, 7)}), 0
+        return pack({"mode": MODE_SEARCH, "freq": clamp((freq + 2) >> 2, 7)}), 0
     size = HEADER_END_BITS if request.type == TYPE_HEADER_END else 32
     v["acc"] >>= size
     v["held"] -= size

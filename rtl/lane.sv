@@ -312,6 +312,8 @@ module lane #(
     logic [5:0]  held_left;
     logic        header_end;
     logic [95:0] result;
+    logic signed [8:0] freq;
+    logic signed [9:0] freq_rounded;  // F / 4 to the nearest, for the search layout
 
     header_end = kind == TYPE_HEADER_END;
     case (word[2:0])
@@ -331,10 +333,13 @@ module lane #(
     acc_left = header_end ? (acc >> 26) : (acc >> 32);
     held_left = held - (header_end ? 6'd26 : 6'd32);
 
+    freq = (word[2:0] == END_EDR) ? word[20:12] : word[21:13];
+    freq_rounded = (10'(freq) + 10'sd2) >>> 2;
+
     result = word;
     if (kind == TYPE_END) begin
       result = '0;
-      result[18:12] = (word[2:0] == END_EDR) ? word[20:14] : word[21:15];
+      result[18:12] = (freq_rounded > 10'sd63) ? 7'sd63 : 7'(freq_rounded);
     end else begin
       case (word[2:0])
         GUARD: begin

@@ -237,6 +237,19 @@ module lane_update (
   assign diff_pair = signed'(phase1 - phase0);
   assign diff_centre = signed'(phase0 - centre);
 
+  // In the first search symbols after a low one, window bits 8:0 (state bits 41:33) hold the
+  // phase of the sample four before the newest, whether it can be used, and whether an
+  // estimate was made. Bits 95:64 of the marker's region arrive in stage 5, which confirms it.
+  logic        opening_low;     // window bits 30:9 clear
+  logic        estimate_ready;
+  logic [7:0]  newest;
+  logic signed [7:0] diff_open;  // change over four samples
+
+  assign opening_low = (mode == SEARCH) && (state[63:42] == 22'd0);
+  assign estimate_ready = opening_low && carrier && state[40] && ((move == MOVE_NONE) || (move == MOVE_LOWERED));
+  assign newest = (move == MOVE_LOWERED) ? phase0 : phase1;
+  assign diff_open = signed'(newest - {state[39:33], 1'b0});
+
   // stage 1 registers
   logic [63:0] s1_state;
   logic        s1_fresh;
@@ -264,9 +277,15 @@ module lane_update (
   logic signed [7:0] s1_diff_late;
   logic signed [7:0] s1_diff_pair;
   logic signed [7:0] s1_diff_centre;
+  logic        s1_opening_low;
+  logic        s1_estimate_ready;
+  logic signed [7:0] s1_diff_open;
 
   always_ff @(posedge clk) begin
     if (stage[1]) begin
+      s1_opening_low <= opening_low;
+      s1_estimate_ready <= estimate_ready;
+      s1_diff_open <= diff_open;
       s1_state <= state;
       s1_fresh <= fresh;
       s1_blank <= blank;
@@ -314,8 +333,21 @@ module lane_update (
   assign slope = 12'(behind) - 12'(ahead);
   assign edr_change = 11'({s1_diff_centre, 3'b000}) - 11'(s1_freq);
 
+  logic signed [8:0]  open_freq;
+
+  always_comb begin
+    if (s1_diff_open > 8'sd63) begin
+      open_freq = 9'sd255;
+    end else if (s1_diff_open < -8'sd64) begin
+      open_freq = -9'sd256;
+    end else begin
+      open_freq = {s1_diff_open[6:0], 2'b00};
+    end
+  end
+
   logic signed [13:0] s2_boundary_step;
   logic signed [12:0] s2_centre_step;
+  logic signed [8:0]  s2_open_freq;
   logic signed [10:0] s2_before;
   logic signed [11:0] s2_slope;
   logic signed [10:0] s2_edr_change;
@@ -327,6 +359,7 @@ module lane_update (
       s2_before <= ahead;
       s2_slope <= slope;
       s2_edr_change <= edr_change;
+      s2_open_freq <= open_freq;
     end
   end
 
@@ -401,9 +434,17 @@ module lane_update (
   logic signed [10:0] s3_residual;
   logic signed [3:0]  s3_error_now;
   logic signed [1:0]  s3_sign_now;
+  logic [6:0]  s3_late;          // L >> 1, for the window's scratch bits
+  logic        s3_opening_low;
+  logic        s3_estimate_ready;
+  logic signed [8:0]  s3_open_freq;
 
   always_ff @(posedge clk) begin
     if (stage[3]) begin
+      s3_late <= s1_late[7:1];
+      s3_opening_low <= s1_opening_low;
+      s3_estimate_ready <= s1_estimate_ready;
+      s3_open_freq <= s2_open_freq;
       s3_state <= s1_state;
       s3_fresh <= s1_fresh;
       s3_blank <= s1_blank;
@@ -459,10 +500,25 @@ module lane_update (
   logic signed [10:0] guard_change;
   logic signed [5:0]  edr_timing;
 
-  assign decision_change = 11'({8'(s3_boundary - s3_bound), 3'b000}) - 11'(s3_freq);
-  assign at_boundary = 14'(s2_before) + 14'(s3_slope_early >>> 4) - 14'(s3_freq >>> 1);
+  logic signed [10:0] decision_raw;
+  logic signed [13:0] boundary_raw;
+  logic signed [13:0] centre_raw;
+  logic signed [10:0] decision_open;
+  logic signed [13:0] at_boundary_open;
+  logic signed [13:0] at_centre_open;
+
+  assign decision_raw = {8'(s3_boundary - s3_bound), 3'b000};
+  assign boundary_raw = 14'(s2_before) + 14'(s3_slope_early >>> 4);
   // (m + 8) slope >> 4 is (m - 8) slope >> 4 plus the slope, exactly, since 16 slope is whole
-  assign at_centre = 14'(s2_before) + 14'(s2_slope) + 14'(s3_slope_early >>> 4) - 14'(s3_freq >>> 1);
+  assign centre_raw = 14'(s2_before) + 14'(s2_slope) + 14'(s3_slope_early >>> 4);
+  assign decision_change = decision_raw - 11'(s3_freq);
+  assign at_boundary = boundary_raw - 14'(s3_freq >>> 1);
+  assign at_centre = centre_raw - 14'(s3_freq >>> 1);
+
+  // the same with the offset estimate of this symbol, chosen in stage 5
+  assign decision_open = decision_raw - 11'(s3_open_freq);
+  assign at_boundary_open = boundary_raw - 14'(s3_open_freq >>> 1);
+  assign at_centre_open = centre_raw - 14'(s3_open_freq >>> 1);
   assign guard_change = 11'({8'(s3_centre_phase - s3_centre), 3'b000}) - 11'(s3_freq);
 
   always_comb begin
@@ -484,9 +540,15 @@ module lane_update (
   logic signed [13:0] s4_at_centre;
   logic signed [10:0] s4_guard_change;
   logic signed [5:0]  s4_edr_timing;
+  logic signed [10:0] s4_decision_open;
+  logic signed [13:0] s4_at_boundary_open;
+  logic signed [13:0] s4_at_centre_open;
 
   always_ff @(posedge clk) begin
     if (stage[4]) begin
+      s4_decision_open <= decision_open;
+      s4_at_boundary_open <= at_boundary_open;
+      s4_at_centre_open <= at_centre_open;
       s4_decision_change <= decision_change;
       s4_at_boundary <= at_boundary;
       s4_at_centre <= at_centre;
@@ -513,6 +575,23 @@ module lane_update (
   assign s3_last = f5.last;
   assign s3_score = f5.score;
 
+  // the marker's region confirmed: held at the newest place (opening), or moved by at most two
+  logic        opening;
+  logic        fast;
+  logic        estimated;
+  logic        had_estimate;
+  logic signed [10:0] decision_now;
+  logic signed [13:0] boundary_now;
+  logic signed [13:0] centre_now;
+
+  assign opening = s3_opening_low && (high[30:0] == 31'd0);
+  assign fast = s3_opening_low && (high[28:0] == 29'd0);
+  assign estimated = fast && s3_estimate_ready;
+  assign had_estimate = s3_state[41];
+  assign decision_now = estimated ? s4_decision_open : s4_decision_change;
+  assign boundary_now = estimated ? s4_at_boundary_open : s4_at_boundary;
+  assign centre_now = estimated ? s4_at_centre_open : s4_at_centre;
+
   logic        decision;
   logic        upcoming;
   logic        valid;
@@ -530,12 +609,12 @@ module lane_update (
   logic        sync_weighted;
   logic        sync_negative;
 
-  assign decision = !s4_decision_change[10];
-  assign upcoming = !s4_at_centre[13];
+  assign decision = !decision_now[10];
+  assign upcoming = !centre_now[13];
   assign valid = s3_carrier && (s3_move == MOVE_NONE);
   assign in_sync = (s3_mode == GUARD) && (s3_index >= SYNC_FIRST) && (s3_index <= SYNC_DECIDE);
-  assign magnitude_boundary = s4_at_boundary[13] ? -s4_at_boundary : s4_at_boundary;
-  assign magnitude_centre = s4_at_centre[13] ? -s4_at_centre : s4_at_centre;
+  assign magnitude_boundary = boundary_now[13] ? -boundary_now : boundary_now;
+  assign magnitude_centre = centre_now[13] ? -centre_now : centre_now;
 
   function automatic logic signed [9:0] limit_step(input logic signed [13:0] value);
     logic signed [13:0] clamped;
@@ -558,9 +637,9 @@ module lane_update (
     if (upcoming == decision) begin
       ted_error = 14'sd0;
     end else if (upcoming) begin
-      ted_error = s4_at_boundary;
+      ted_error = boundary_now;
     end else begin
-      ted_error = -s4_at_boundary;
+      ted_error = -boundary_now;
     end
     ted_shifted = (s3_mode == SEARCH) ? (ted_error >>> 1) : (ted_error >>> 3);
     edr_doubled = 8'(s4_edr_timing) <<< 1;
@@ -573,24 +652,31 @@ module lane_update (
     end
   end
 
+  // D / 16 rounded to the nearest, so that the loop settles on the offset
   logic signed [9:0] freq_sum;
   logic signed [8:0] freq_gfsk;
+  logic        modulated;
+  logic        plausible;
 
-  assign freq_sum = 10'(s3_freq) + 10'(s4_decision_change >>> 4);
+  assign freq_sum = 10'(s3_freq) + 10'((12'(s4_decision_change) + 12'sd8) >>> 4);
   assign freq_gfsk = (freq_sum > 10'sd255) ? 9'sd255 : ((freq_sum < -10'sd256) ? -9'sd256 : 9'(freq_sum));
+  // a change of 3 pi/4 or more, which no GFSK symbol makes, clears F in search
+  assign plausible = (decision_now < 11'sd768) && (decision_now > -11'sd768);
+  assign modulated = opening && plausible && (had_estimate || estimated)
+                     && ((magnitude_boundary > 14'sd48) || (magnitude_centre > 14'sd48));
 
   always_comb begin
     step = 10'sd0;
     vote_next = s3_vote;
     lock_next = s3_lock;
-    freq_next = s3_freq;
+    freq_next = estimated ? s3_open_freq : s3_freq;
     bits_valid = 1'b0;
     bits = 3'd0;
     if (!s3_edr) begin
       if (valid && !in_sync && (s3_mode != END_BR)) begin
         step = limit_step(ted_shifted);
       end
-      if ((s3_mode == SEARCH) && valid) begin
+      if ((s3_mode == SEARCH) && valid && (estimated || !fast)) begin
         if (magnitude_boundary > (magnitude_centre <<< 1) + 14'sd32) begin
           if ((s3_vote || (magnitude_boundary > (magnitude_centre <<< 2) + 14'sd64)) && !s3_lock) begin
             lock_next = 1'b1;
@@ -603,10 +689,10 @@ module lane_update (
           vote_next = 1'b0;
         end
       end
-      if (valid && (s3_mode != GUARD) && (s3_mode != END_BR) && (decision != s3_last)) begin
+      if (valid && !fast && (s3_mode != GUARD) && (s3_mode != END_BR) && (decision != s3_last)) begin
         freq_next = freq_gfsk;
       end
-      if ((s3_mode == SEARCH) && ((s4_decision_change >= 11'sd768) || (s4_decision_change <= -11'sd768))) begin
+      if ((s3_mode == SEARCH) && !plausible) begin
         freq_next = 9'sd0;
       end
       bits_valid = 1'b1;
@@ -677,9 +763,21 @@ module lane_update (
   logic signed [10:0] s5_sync_residual;
   logic        s5_sync_weighted;
   logic        s5_sync_negative;
+  logic        s5_opening;
+  logic        s5_fast;
+  logic        s5_modulated;
+  logic        s5_estimate_made;
+  logic [1:0]  s5_move;
+  logic [6:0]  s5_late;
 
   always_ff @(posedge clk) begin
     if (stage[5]) begin
+      s5_opening <= opening;
+      s5_fast <= fast;
+      s5_modulated <= modulated;
+      s5_estimate_made <= had_estimate || (estimated && plausible);
+      s5_move <= s3_move;
+      s5_late <= s3_late;
       s5_state <= {high, s3_state};
       s5_blank <= s3_blank;
       s5_idle <= s3_idle;
@@ -824,8 +922,6 @@ module lane_update (
   logic        search_reset;
   logic        sync_found;
 
-  assign window_next = {s5_bits[0], s5_state[95:34]};
-
   logic signed [10:0] sync_shift;      // 6 S
 
   assign sync_shift = (11'(s6_sum) <<< 2) + (11'(s6_sum) <<< 1);
@@ -853,6 +949,10 @@ module lane_update (
         lock_out = 1'b0;
       end else if (s6_sync_word) begin
         sync_found = 1'b1;
+        // an acquisition step in the slot that completes the sync word comes too late for it
+        if (s5_lock && !s5_state[8]) begin
+          time_moved = s6_time - 11'sd256;
+        end
         next_mode = HEADER;
         loss_out = 2'd0;
         retry_out = 1'b0;
@@ -927,6 +1027,26 @@ module lane_update (
     end
   end
 
+  // A low symbol leaves only the marker in the window. While the carrier is unmodulated the
+  // marker stays at the newest place; after that it moves with the decisions.
+  logic [62:0] window_shifted;
+  logic [53:0] window_top;        // window bits 62:9
+  logic        following;
+
+  assign window_shifted = {s5_bits[0], s5_state[95:34]};
+  assign window_top = (s5_opening && !s5_modulated) ? {1'b1, 53'd0} : window_shifted[62:9];
+  assign following = s5_carrier && (s5_move == MOVE_NONE) && !raised;
+
+  always_comb begin
+    if (search_reset) begin
+      window_next = {1'b1, 62'd0};
+    end else if (s5_fast) begin
+      window_next = {window_top, s5_estimate_made, following, s5_late};
+    end else begin
+      window_next = window_shifted;
+    end
+  end
+
   // request
   logic        request;
   logic        retry_flag;
@@ -968,7 +1088,12 @@ module lane_update (
   assign time_capture = 8'((time_out + 11'sd128) >>> 1) - 8'd128;
   assign time_search = 5'((time_out + 11'sd128) >>> 4) - 5'd16;
   assign late_out = raised ? s5_phase0 : s5_phase1;
-  assign freq_search = 7'(s5_freq >>> 2);
+  logic signed [9:0]  freq_rounded;
+  logic        stepped;
+
+  assign freq_rounded = (10'(s5_freq) + 10'sd2) >>> 2;
+  assign freq_search = (freq_rounded > 10'sd63) ? 7'sd63 : 7'(freq_rounded);
+  assign stepped = s5_step == 10'sd256;
 
   always_comb begin
     packed_state = '0;
@@ -980,7 +1105,7 @@ module lane_update (
         packed_state[10:9] = move_out;
         packed_state[11] = vote_out;
         packed_state[18:12] = freq_search;
-        packed_state[25:19] = s5_boundary[7:1];
+        packed_state[25:19] = stepped ? s5_centre_phase[7:1] : s5_boundary[7:1];
         packed_state[32:26] = late_out[7:1];
         packed_state[95:33] = window_next;
       end
