@@ -723,7 +723,9 @@ Capture stream
 A beat moves at a rising ``clk`` edge with ``cap_valid`` and ``cap_ready``
 both 1. ``cap_ready`` reaches only the enables of a three-entry skid buffer,
 so no output depends on it in the same cycle, and the chip may drive it from
-a register. The stream carries at most one beat every two ``clk`` cycles.
+a register. The stream sustains one beat every two ``clk`` cycles; after
+``cap_ready`` has been low, up to three beats can move in consecutive
+cycles.
 Records leave in the order in which they were written.
 
 The capture buffer ``u_capbuf`` holds 256 records, and the skid buffer three

@@ -172,7 +172,9 @@ Each reset must stay low for a minimum time:
 
 The lengths, and how they clear the transfers, are derived in the plan,
 Section Resets alone. Both resets may be asserted together or in any overlap,
-each for at least its minimum length.
+each for at least its minimum length. Every bound given in cycles of both
+clocks holds at any ratio of the two periods; the times in ns are at the
+func periods.
 
 Converter interface
 -------------------
@@ -228,7 +230,8 @@ something since its previous record:
 Only the first record of the channel after the event carries the flag. A
 record accepted in the same record slot as a lost symbol holds only bits
 from before the loss and carries no flag, so the flagged record is the first
-one whose bits may be shifted. A symbol lost while the channel searches
+one whose bits may be shifted. In EDR the first code after a lost symbol
+spans two phase changes and is not defined. A symbol lost while the channel searches
 flags nothing. Time and loss records always carry 0.
 
 Raw mode. While CTRL.raw_en is 1, every 1 us pair of the raw channel leaves
@@ -476,6 +479,9 @@ the register at once and sets pending again, so another transfer follows.
 - The clk copy only ever holds a set of values that the register file held at
   one time, and these sets arrive in order. Intermediate sets can be skipped
   when writes come faster than transfers.
+- A transfer keeps busy set for at most 6 clk and 5 pclk cycles (175 ns)
+  after its snapshot: the request and then its removal each cross to clk,
+  and the acknowledge and then its removal each cross back.
 - A write lands in clk within 9 clk and 7 pclk cycles (253 ns) of the edge
   that completes it. STATUS with busy 0 and pending 0 means that the clk copy
   equals the register file, with the exception given under Resets below.
@@ -499,6 +505,8 @@ acknowledged. A new sample arrives at least every 6 clk and 6 pclk cycles
 (195 ns), and a status read returns a sample taken at most 6 clk and 9 pclk
 cycles (255 ns) before the edge at which ``apb_prdata`` is registered. Each
 status word is read from one sample, and one read never mixes two samples.
+A sample's AGC_CODE is the code that ``adc_agc`` shows from the sample's edge
+on.
 
 After ``presetn`` STATUS.valid is 0 and every status word reads 0 until the
 first sample arrives. pclk acknowledges the first request after the release
@@ -576,8 +584,9 @@ Resets
 - While it is low ``cap_valid`` and ``adc_agc`` are 0 and converter samples
   are dropped. The APB port works as usual, and writes collect in the
   register file.
-- From the release, samples count from 0 again (edge 3), the time base starts
-  from 0, and the counters behind DROP_COUNT, REC_COUNT and SYNC_COUNT restart
+- From the release, samples count from 0 again (edge 3), the time base reads
+  0 up to edge 81 and 1 from edge 82 and steps every 80 cycles after that,
+  and the counters behind DROP_COUNT, REC_COUNT and SYNC_COUNT restart
   from 0. The channelizer output is valid from the sample given in the plan,
   Section Resets alone.
 - The clk domain runs with the register reset values until its own request

@@ -1011,7 +1011,8 @@ A record is one 64-bit beat.
    * - bits
      - field
    * - 63:57
-     - channel 0..78; 127 for time and loss records
+     - channel 0..78, 79 for raw records of bin 40, 127 for time and loss
+       records
    * - 56:54
      - type
    * - 53
@@ -1805,9 +1806,13 @@ last centre. The residual is ``r = c - 256 code`` modulo 2^11.
 **BR payload** adds the symbol's decision.
 
 **End.** A capture ends when ``cfg_loss_len`` symbols in a row are low (0
-counts as 4), and the symbol that completes the run adds nothing. It also ends
-with the symbol at n = ``cfg_max_sym`` (0 counts as 4096), which adds its
-bits. The end modes (5 after GFSK, 6 after EDR) take no bits, run no loop
+counts as 4), and the symbol that completes the run adds nothing. At
+``cfg_loss_len`` 2 a capture ends about 5 us after its signal (the filter's
+tail and the low symbols), and a packet whose carrier starts sooner on the
+channel joins the open capture. A capture also ends with the symbol at n =
+``cfg_max_sym`` (0 counts as 4096), which adds its bits. At n = 72 the end
+comes before the switch to EDR, so the capture keeps its 72 GFSK bits. The
+end modes (5 after GFSK, 6 after EDR) take no bits, run no loop
 and ask for the records still owed, then for the end record. Its grant
 returns the channel to search with an empty window, F kept, the centre in
 the middle of the pair and alignment 0.
@@ -2007,13 +2012,19 @@ Open points
 ~~~~~~~~~~~
 
 - The packets case, with all 79 channels on air at equal power during the
-  headers, leaves 7 sync words missed and 2 captures with a bit wrong in the
-  model at TAPS 5 (runs/ record model-m1, run M1). At the best fixed timing
-  each of those sync words is free of errors, so the timing loop's
-  acquisition under neighbour leakage of about 16 dB is the cause.
+  headers, leaves 9 sync words missed and 1 capture with a bit wrong in the
+  model and on RTL at TAPS 5 (model run M4). The timing loop's acquisition
+  under neighbour leakage of about 16 dB is the cause (run M1).
+- Captures are held exact only while the neighbouring channels are quiet
+  after the headers; with a neighbour on air at about the same power during
+  the payload, captured bits can be wrong.
+- EDR symbols are taken by linear interpolation between two samples, whose
+  error is largest in the middle of the pair (up to about 20 degrees at TAPS
+  4, against the 22.5 degrees that the eight-level decision allows). In
+  random draws of isolated EDR packets (``model/draws.py``, model run M4)
+  about 1 packet in 500 to 1,000 still has one code wrong, at every TAPS.
 - The sync estimate leaves about 0.13 sample rms at the switch to EDR, and
-  the first payload symbols carry it until the EDR loop has pulled in. The
-  worst 8DPSK error of run M1, 22.3 degrees, is on a fourth payload symbol.
+  the first payload symbols carry it until the EDR loop has pulled in.
 
 Verification
 ------------
