@@ -445,6 +445,33 @@ module btrx_tb;
                              agc_windows, agc_window));
     end
 
+  // AGC HISTORY
+  // The last changes of adc_agc, each with the cycle from which it shows.
+  // adc_agc follows the code that a status sample takes by one clk edge.
+  localparam int AGC_HISTORY = 8;
+
+  logic [5:0] agc_history_value [0:AGC_HISTORY-1];
+  longint     agc_history_cycle [0:AGC_HISTORY-1];
+  int         agc_changes = 0;
+
+  always @(negedge clk)
+    if (agc_changes == 0 || adc_agc != agc_history_value[(agc_changes - 1) % AGC_HISTORY]) begin
+      agc_history_value[agc_changes % AGC_HISTORY] = adc_agc;
+      agc_history_cycle[agc_changes % AGC_HISTORY] = cycle;
+      agc_changes++;
+    end
+
+  // adc_agc showed the code at some cycle from first to last
+  function automatic bit agc_shown(input logic [5:0] code, input longint first, input longint last);
+    longint held_to;
+    for (int k = agc_changes - 1; k >= 0 && k > agc_changes - AGC_HISTORY; k--) begin
+      held_to = (k == agc_changes - 1) ? cycle : agc_history_cycle[(k + 1) % AGC_HISTORY] - 1;
+      if (agc_history_value[k % AGC_HISTORY] == code && agc_history_cycle[k % AGC_HISTORY] <= last && held_to >= first)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Moves the model to a new window length once a write of AGC_CFG has
   // surely landed (253 ns and a margin). The first window under the new
   // length is partial in the design and in the model, so the output is left
@@ -2510,6 +2537,154 @@ module btrx_tb;
       end
   endtask
 
+  // FIRST SAMPLE AFTER A LONG PRESETN
+  // presetn alone stays low for microseconds while clk runs on. From edge 3
+  // after the release STATUS is read back to back until valid is 1, then
+  // every status word, first_word first and TIME_NOW_HI right after
+  // TIME_NOW_LO. Each must come from a sample at most 255 ns older than the
+  // edge that registers its read data. The read right after the one that
+  // finds valid most likely meets the first sample, so a sample kept from
+  // before the reset shows in first_word when that word moved while presetn
+  // was low. With until_moved, presetn stays low until that word has moved
+  // (adc_agc changed, a few records or a sync record out), for at most two
+  // AGC windows.
+  localparam int FIRST_SAMPLE_RECORDS = 4;
+  localparam int FIRST_SAMPLE_POLLS   = 20;
+  localparam int FIRST_SAMPLE_WORDS   = 6;
+
+  function automatic int syncs_out_by(input longint at_cycle);
+    int count;
+    count = 0;
+    for (int r = records_at_release; r < records; r++)
+      if (rec_cycle[r] <= at_cycle && rec_data[r][56:54] == REC_SYNC)
+        count++;
+    return count;
+  endfunction
+
+  task automatic first_sample_after_preset(input int low_cycles, input bit until_moved, input logic [11:0] first_word,
+                                           input string label);
+    longint      fall_cycle;
+    longint      release_cycle;
+    longint      limit;
+    longint      registered;
+    longint      oldest;
+    longint      first_oldest;
+    longint      low;
+    longint      high;
+    int          agc_at_fall;
+    int          records_at_fall;
+    int          syncs_at_fall;
+    int          polls;
+    int          count;
+    string       agc_moved;
+    logic [47:0] fall_time;
+    logic [47:0] now;
+    logic [11:0] order [0:FIRST_SAMPLE_WORDS-1];
+    logic [11:0] word_addr [0:FIRST_SAMPLE_WORDS-1];
+
+    // presetn low for low_cycles of pclk, or longer with until_moved
+    @(negedge pclk);
+    presetn = 1'b0;
+    shadow_reset();
+    fall_cycle = cycle;
+    fall_time = time_now_bound();
+    agc_at_fall = agc_changes;
+    records_at_fall = records;
+    syncs_at_fall = syncs_out_by(cycle);
+    repeat (low_cycles) @(negedge pclk);
+    if (until_moved) begin
+      limit = cycle + 2 * (longint'(1) << agc_window);
+      while (cycle < limit && !((first_word == REG_AGC_CODE && agc_changes != agc_at_fall)
+                                || (first_word == REG_RECORDS && records >= records_at_fall + FIRST_SAMPLE_RECORDS)
+                                || (first_word == REG_SYNCS && syncs_out_by(cycle) != syncs_at_fall)))
+        @(negedge pclk);
+      repeat (25) @(negedge pclk);
+    end
+    presetn = 1'b1;
+    release_cycle = cycle;
+
+    // STATUS from the setup cycle that ends at edge 3
+    @(posedge pclk);
+    @(posedge pclk);
+    polls = 0;
+    do begin
+      burst_clear();
+      burst_add(1'b0, REG_STATUS, 32'd0);
+      apb_burst(polls > 0);
+      if (burst_error[0])
+        check_fail($sformatf("%s: pslverr on STATUS read %0d after presetn", label, polls));
+      if (burst_rdata[0][0] && polls < 2)
+        check_fail($sformatf("%s: STATUS %08h, valid already in read %0d, registered at edge %0d after presetn",
+                             label, burst_rdata[0], polls, 3 + 2 * polls));
+      polls++;
+      if (!burst_rdata[0][0] && polls == FIRST_SAMPLE_POLLS)
+        bench_abort($sformatf("%s: STATUS.valid still 0 after %0d reads from edge 3 after presetn", label, polls));
+    end while (!burst_rdata[0][0]);
+
+    // the status words right after
+    order = '{REG_TIME_NOW0, REG_TIME_NOW1, REG_AGC_CODE, REG_DROP, REG_RECORDS, REG_SYNCS};
+    word_addr[0] = first_word;
+    count = 1;
+    for (int i = 0; i < FIRST_SAMPLE_WORDS; i++)
+      if (order[i] != first_word) begin
+        word_addr[count] = order[i];
+        count++;
+      end
+    if (first_word == REG_TIME_NOW1 || count != FIRST_SAMPLE_WORDS)
+      bench_abort($sformatf("%s: no first status word %03h", label, first_word));
+    burst_clear();
+    for (int i = 0; i < FIRST_SAMPLE_WORDS; i++)
+      burst_add(1'b0, word_addr[i], 32'd0);
+    apb_burst(1'b1);
+
+    for (int i = 0; i < FIRST_SAMPLE_WORDS; i++) begin
+      registered = cycle_at(burst_time[i] - 20.0);
+      oldest = registered - longint'($ceil(SAMPLE_AGE_NS / period_ns));
+      if (i == 0)
+        first_oldest = oldest;
+      if (burst_error[i])
+        check_fail($sformatf("%s: pslverr on read of %03h", label, word_addr[i]));
+      case (word_addr[i])
+        REG_TIME_NOW0: begin
+          now = {burst_rdata[i + 1][15:0], burst_rdata[i]};
+          low = longint'(time_origin) + (oldest - time_origin_cycle) / 80 - 1;
+          high = longint'(time_origin) + (registered - time_origin_cycle) / 80;
+          if (burst_rdata[i + 1][31:16] != 16'd0 || longint'(now) < low || longint'(now) > high)
+            check_fail($sformatf("%s: TIME_NOW %04h_%08h in read %0d after valid, expected %012h to %012h (presetn fell at %012h)",
+                                 label, burst_rdata[i + 1], burst_rdata[i], i, low, high, fall_time));
+        end
+        REG_AGC_CODE:
+          if (burst_rdata[i][31:6] != 26'd0 || !agc_shown(burst_rdata[i][5:0], oldest - 1, registered + 1))
+            check_fail($sformatf("%s: AGC_CODE %0d in read %0d after valid, adc_agc %0d", label, burst_rdata[i], i,
+                                 agc_history_value[(agc_changes - 1) % AGC_HISTORY]));
+        REG_DROP:
+          if (burst_rdata[i] != 32'd0)
+            check_fail($sformatf("%s: DROP_COUNT %0d without a stall", label, burst_rdata[i]));
+        REG_RECORDS:
+          if (burst_rdata[i] < 32'(records_out_by(oldest)))
+            check_fail($sformatf("%s: REC_COUNT %0d in read %0d after valid, but %0d records had come out since rst_n",
+                                 label, burst_rdata[i], i, records_out_by(oldest)));
+        REG_SYNCS:
+          if (burst_rdata[i] < 32'(syncs_out_by(oldest)))
+            check_fail($sformatf("%s: SYNC_COUNT %0d in read %0d after valid, but %0d sync records had come out since rst_n",
+                                 label, burst_rdata[i], i, syncs_out_by(oldest)));
+        default: ;
+      endcase
+    end
+
+    agc_moved = "held";
+    if (agc_changes - agc_at_fall >= AGC_HISTORY
+        || (agc_changes > agc_at_fall && agc_history_cycle[agc_at_fall % AGC_HISTORY] <= first_oldest))
+      agc_moved = "changed";
+    $display("NOTE %s: presetn low %0.2f us from time %0d us, valid at STATUS read %0d, adc_agc %s, %0d records and %0d sync records out while low",
+             label, real'(release_cycle - fall_cycle) * period_ns / 1000.0, fall_time, polls, agc_moved,
+             records_out_by(release_cycle) - records_out_by(fall_cycle),
+             syncs_out_by(release_cycle) - syncs_out_by(fall_cycle));
+
+    apb_program();
+    wait_config_landed(label);
+  endtask
+
   // Each seed takes one reset kind: rst_n alone, presetn alone, both.
   task automatic test_resets();
     logic [78:0] all;
@@ -2529,6 +2704,11 @@ module btrx_tb;
     all = enables_of_case();
     power_up();
     check_id("resets");
+    if (kind == RESET_APB) begin
+      while (cycle < rst_release_cycle + 640)
+        @(negedge clk);
+      first_sample_after_preset(105, 1'b0, REG_TIME_NOW0, "presetn of 2.1 us at 8 us");
+    end
     wait_mid_traffic(20, 60);
     enables = random_enables(all);
     sync_span = 0;
@@ -2557,6 +2737,14 @@ module btrx_tb;
 
       // reset values reach clk, then the case's configuration again
       RESET_APB: begin
+        first_sample_after_preset(105, 1'b1, REG_SYNCS, "presetn in traffic, SYNC_COUNT first");
+        first_sample_after_preset(105, 1'b1, REG_AGC_CODE, "presetn in traffic, AGC_CODE first");
+
+        // raw records keep REC_COUNT moving while presetn is low
+        apb_write(REG_CTRL, raw_ctrl(40));
+        wait_config_landed("presetn in raw mode");
+        first_sample_after_preset(105, 1'b1, REG_RECORDS, "presetn in raw mode, REC_COUNT first");
+
         enables_then_offset(enables, 1'b1, "presetn alone");
         reset_apb_alone("presetn alone");
         wait_config_landed("presetn alone");
