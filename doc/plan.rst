@@ -2021,8 +2021,9 @@ Open points
 - EDR symbols are taken by linear interpolation between two samples, whose
   error is largest in the middle of the pair (up to about 20 degrees at TAPS
   4, against the 22.5 degrees that the eight-level decision allows). In
-  random draws of isolated EDR packets (``model/draws.py``, model run M4)
-  about 1 packet in 500 to 1,000 still has one code wrong, at every TAPS.
+  random draws of 3,160 isolated EDR packets with no carrier offset
+  (``model/draws.py``, model run M4) 10, 4 and 3 have a code wrong at TAPS
+  4, 5 and 6.
 - The sync estimate leaves about 0.13 sample rms at the switch to EDR, and
   the first payload symbols carry it until the EDR loop has pulled in.
 

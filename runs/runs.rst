@@ -499,6 +499,20 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      -
      - model-m3.rst: a false acquisition step in the slot that completes the
        sync word takes channel 8 past the alignment limit
+   * - M4
+     - 2a83e8f
+     - model draws of isolated packets at TAPS 4, 5 and 6 and every case;
+       bench on RTL: eleven of twelve runs pass, packets 9 missing and 1 not
+       exact
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m4.rst: F rounded to the nearest and an offset estimate from
+       the carrier after a low symbol; no packet up to 75 kHz missed, about
+       1 EDR packet in 300 to 1,000 with a code wrong (interpolation)
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the
