@@ -14,6 +14,27 @@ clock.
 
 ![Final layout of run R17 (make signoff of e7f8663 from an empty folder; byte-identical to R16's picture), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r17-units.png)
 
+## State of main
+
+Main's RTL differs from every laid-out run. Commit 2a83e8f changes the lanes:
+the GFSK frequency loop rounds to the nearest, F is taken from the carrier
+itself after a low symbol, so that packets up to 75 kHz off their channel
+are acquired, and the acquisition step stores a boundary that spans one
+symbol (plan, Frequency loop and Timing loop; model run M4). Commit d1eb6d5
+drops the status sample that stands at a `presetn` release, so that the
+first status read after it is fresh. The bench on that RTL passes every run
+but packets (model run M4), and the layout of that RTL is run R18, which
+has not finished. Every layout figure below, the release's and R16's and
+R17's, is of the previous RTL (commit e7f8663 and before), and the sign-off
+of the current RTL waits for R18.
+
+In random draws of isolated packets through the model (model run M4) no
+packet up to 75 kHz off is missed, and 3 to 10 EDR packets in 3,160 still
+have a code wrong, from the linear interpolation between two samples
+(plan, Open points). Captures are held exact only while the neighbouring
+channels are quiet after the headers; with a neighbour on air at about the
+same power during the payload, captured bits can be wrong.
+
 ## Release 1.0
 
 Release 1.0 is the routed block of run R11: `make signoff` on a clean clone
@@ -210,8 +231,12 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 
 Open:
 
-- The packets case (W2, and channel 8's lost symbol after a false
-  acquisition step, model run M3), and with it coverage, mutants and gatesim.
+- The packets case (W2): on main's RTL 9 of 79 sync words missed and 1
+  packet not exact (model run M4; channel 8's lost symbol of run M3 is
+  mended), and with it coverage, mutants and gatesim.
+- The EDR codes that linear interpolation still gets wrong in random draws,
+  and captures with a neighbour on air during the payload, as above.
+- The layout, sign-off and views of main's RTL (run R18).
 - Record (S-R16): 1,344 excepted endpoints against the release's 1,346 in
   `runs/signoff.csv`; the difference is one antenna diode pin on the
   `rst_n` port net of R12 (traced; R11 has the same count), counted under
