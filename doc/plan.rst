@@ -1583,18 +1583,20 @@ behind lane 0.
      - state bits 63:32 registered
    * - 12
      - phase and carrier check of the first sample; unpacking of bits 63:0
-       by mode, loss count, phase differences
+       by mode, loss count, phase differences, the offset estimate's change
+       over four samples
    * - 13
      - products with the fraction, EDR change, half-symbol changes
    * - 14
      - interpolated boundary and centre phases, slope products, DPSK code
        and residual; read of state bits 95:64 presented
    * - 15
-     - decision change, frequency at boundary and centre, guard change,
-       DPSK timing error
+     - decision change, frequency at boundary and centre, each also with the
+       offset estimate; guard change, DPSK timing error
    * - 16
-     - decision, timing step and vote, frequency loop, sync score; state
-       bits 95:64 arrive and join the state word
+     - state bits 95:64 arrive and join the state word, and pick F or the
+       offset estimate; decision, timing step and vote, frequency loop, sync
+       score
    * - 17
      - sync word check, accumulator, sync sum, timing sum
    * - 18
