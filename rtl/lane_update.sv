@@ -575,46 +575,11 @@ module lane_update (
   assign s3_last = f5.last;
   assign s3_score = f5.score;
 
-  // the marker's region confirmed: held at the newest place (opening), or moved by at most two
-  logic        opening;
-  logic        fast;
-  logic        estimated;
-  logic        had_estimate;
-  logic signed [10:0] decision_now;
-  logic signed [13:0] boundary_now;
-  logic signed [13:0] centre_now;
-
-  assign opening = s3_opening_low && (high[30:0] == 31'd0);
-  assign fast = s3_opening_low && (high[28:0] == 29'd0);
-  assign estimated = fast && s3_estimate_ready;
-  assign had_estimate = s3_state[41];
-  assign decision_now = estimated ? s4_decision_open : s4_decision_change;
-  assign boundary_now = estimated ? s4_at_boundary_open : s4_at_boundary;
-  assign centre_now = estimated ? s4_at_centre_open : s4_at_centre;
-
-  logic        decision;
-  logic        upcoming;
   logic        valid;
   logic        in_sync;
-  logic signed [13:0] magnitude_boundary;
-  logic signed [13:0] magnitude_centre;
-  logic signed [9:0]  step;
-  logic        vote_next;
-  logic        lock_next;
-  logic signed [8:0]  freq_next;
-  logic        bits_valid;
-  logic [2:0]  bits;
-  logic [3:0]  score_next;
-  logic signed [10:0] sync_residual;
-  logic        sync_weighted;
-  logic        sync_negative;
 
-  assign decision = !decision_now[10];
-  assign upcoming = !centre_now[13];
   assign valid = s3_carrier && (s3_move == MOVE_NONE);
   assign in_sync = (s3_mode == GUARD) && (s3_index >= SYNC_FIRST) && (s3_index <= SYNC_DECIDE);
-  assign magnitude_boundary = boundary_now[13] ? -boundary_now : boundary_now;
-  assign magnitude_centre = centre_now[13] ? -centre_now : centre_now;
 
   function automatic logic signed [9:0] limit_step(input logic signed [13:0] value);
     logic signed [13:0] clamped;
@@ -628,20 +593,92 @@ module lane_update (
     return 10'(clamped);
   endfunction
 
-  logic signed [13:0] ted_error;
-  logic signed [13:0] ted_shifted;
+  // GFSK decision, loop step and acquisition vote for one value of F. Stage 5 forms them
+  // with F and with the offset estimate, because bits 95:64 come from the memory half a
+  // cycle late and must only pick between the two.
+  typedef struct packed {
+    logic              decision;
+    logic signed [9:0] loop_step;   // the timing loop's step alone
+    logic signed [9:0] step;        // with the acquisition step
+    logic              vote;
+    logic              lock;
+    logic              plausible;   // |D| below 3 pi/4
+    logic              loud;        // |fb| or |fc| above 48: the carrier is modulated
+  } outcome_t;
+
+  function automatic outcome_t gfsk_outcome(input logic signed [10:0] change,
+                                            input logic signed [13:0] boundary_freq,
+                                            input logic signed [13:0] centre_freq);
+    outcome_t out;
+    logic              upcoming;
+    logic signed [13:0] magnitude_boundary;
+    logic signed [13:0] magnitude_centre;
+    logic signed [13:0] ted_error;
+    logic signed [13:0] ted_shifted;
+
+    out.decision = !change[10];
+    upcoming = !centre_freq[13];
+    magnitude_boundary = boundary_freq[13] ? -boundary_freq : boundary_freq;
+    magnitude_centre = centre_freq[13] ? -centre_freq : centre_freq;
+    out.plausible = (change < 11'sd768) && (change > -11'sd768);
+    out.loud = (magnitude_boundary > 14'sd48) || (magnitude_centre > 14'sd48);
+
+    if (upcoming == out.decision) begin
+      ted_error = 14'sd0;
+    end else if (upcoming) begin
+      ted_error = boundary_freq;
+    end else begin
+      ted_error = -boundary_freq;
+    end
+    ted_shifted = (s3_mode == SEARCH) ? (ted_error >>> 1) : (ted_error >>> 3);
+    out.loop_step = 10'sd0;
+    if (valid && !in_sync && (s3_mode != END_BR)) begin
+      out.loop_step = limit_step(ted_shifted);
+    end
+
+    out.step = out.loop_step;
+    out.vote = s3_vote;
+    out.lock = s3_lock;
+    if ((s3_mode == SEARCH) && valid) begin
+      if (magnitude_boundary > (magnitude_centre <<< 1) + 14'sd32) begin
+        if ((s3_vote || (magnitude_boundary > (magnitude_centre <<< 2) + 14'sd64)) && !s3_lock) begin
+          out.lock = 1'b1;
+          out.step = 10'sd256;
+          out.vote = 1'b0;
+        end else begin
+          out.vote = 1'b1;
+        end
+      end else if (magnitude_centre > magnitude_boundary + 14'sd8) begin
+        out.vote = 1'b0;
+      end
+    end
+    return out;
+  endfunction
+
+  outcome_t    with_freq;
+  outcome_t    with_estimate;
+
+  assign with_freq = gfsk_outcome(s4_decision_change, s4_at_boundary, s4_at_centre);
+  assign with_estimate = gfsk_outcome(s4_decision_open, s4_at_boundary_open, s4_at_centre_open);
+
+  // D / 16 rounded to the nearest, so that the loop settles on the offset; a change of
+  // 3 pi/4 or more, which no GFSK symbol makes, clears F in search
+  logic signed [9:0] freq_sum;
+  logic signed [8:0] freq_gfsk;
+  logic signed [8:0] freq_moved;
+  logic signed [8:0] freq_kept;
+  logic signed [8:0] freq_estimate;
+
+  assign freq_sum = 10'(s3_freq) + 10'((12'(s4_decision_change) + 12'sd8) >>> 4);
+  assign freq_gfsk = (freq_sum > 10'sd255) ? 9'sd255 : ((freq_sum < -10'sd256) ? -9'sd256 : 9'(freq_sum));
+  assign freq_moved = ((s3_mode == SEARCH) && !with_freq.plausible) ? 9'sd0 : freq_gfsk;
+  assign freq_kept = ((s3_mode == SEARCH) && !with_freq.plausible) ? 9'sd0 : s3_freq;
+  assign freq_estimate = with_estimate.plausible ? s3_open_freq : 9'sd0;
+
   logic signed [9:0]  edr_step;
   logic signed [7:0]  edr_doubled;
 
   always_comb begin
-    if (upcoming == decision) begin
-      ted_error = 14'sd0;
-    end else if (upcoming) begin
-      ted_error = boundary_now;
-    end else begin
-      ted_error = -boundary_now;
-    end
-    ted_shifted = (s3_mode == SEARCH) ? (ted_error >>> 1) : (ted_error >>> 3);
     edr_doubled = 8'(s4_edr_timing) <<< 1;
     if (edr_doubled > 8'sd96) begin
       edr_step = -10'sd96;
@@ -652,51 +689,62 @@ module lane_update (
     end
   end
 
-  // D / 16 rounded to the nearest, so that the loop settles on the offset
-  logic signed [9:0] freq_sum;
-  logic signed [8:0] freq_gfsk;
+  // the marker's region: held at the newest place (opening), or moved by at most two (fast)
+  logic        opening;
+  logic        fast;
+  logic        estimated;
+  logic        had_estimate;
+  logic        transition;
   logic        modulated;
-  logic        plausible;
+  /* verilator lint_off UNUSEDSIGNAL */
+  outcome_t    chosen;      // its plausible and loud flags are used before the choice
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign freq_sum = 10'(s3_freq) + 10'((12'(s4_decision_change) + 12'sd8) >>> 4);
-  assign freq_gfsk = (freq_sum > 10'sd255) ? 9'sd255 : ((freq_sum < -10'sd256) ? -9'sd256 : 9'(freq_sum));
-  // a change of 3 pi/4 or more, which no GFSK symbol makes, clears F in search
-  assign plausible = (decision_now < 11'sd768) && (decision_now > -11'sd768);
-  assign modulated = opening && plausible && (had_estimate || estimated)
-                     && ((magnitude_boundary > 14'sd48) || (magnitude_centre > 14'sd48));
+  assign opening = s3_opening_low && (high[30:0] == 31'd0);
+  assign fast = s3_opening_low && (high[28:0] == 29'd0);
+  assign estimated = fast && s3_estimate_ready;
+  assign had_estimate = s3_state[41];
+  assign chosen = estimated ? with_estimate : with_freq;
+  assign transition = valid && (s3_mode != GUARD) && (s3_mode != END_BR) && (with_freq.decision != s3_last);
+  assign modulated = opening && (estimated ? (with_estimate.plausible && with_estimate.loud)
+                                           : (had_estimate && with_freq.plausible && with_freq.loud));
+
+  logic signed [9:0]  step;
+  logic        vote_next;
+  logic        lock_next;
+  logic signed [8:0]  freq_next;
+  logic        bits_valid;
+  logic [2:0]  bits;
+  logic [3:0]  score_next;
+  logic signed [10:0] sync_residual;
+  logic        sync_weighted;
+  logic        sync_negative;
 
   always_comb begin
     step = 10'sd0;
     vote_next = s3_vote;
     lock_next = s3_lock;
-    freq_next = estimated ? s3_open_freq : s3_freq;
+    freq_next = s3_freq;
     bits_valid = 1'b0;
     bits = 3'd0;
     if (!s3_edr) begin
-      if (valid && !in_sync && (s3_mode != END_BR)) begin
-        step = limit_step(ted_shifted);
+      // during the offset estimate only a symbol that makes one counts for the vote
+      if (estimated || !fast) begin
+        step = chosen.step;
+        vote_next = chosen.vote;
+        lock_next = chosen.lock;
+      end else begin
+        step = chosen.loop_step;
       end
-      if ((s3_mode == SEARCH) && valid && (estimated || !fast)) begin
-        if (magnitude_boundary > (magnitude_centre <<< 1) + 14'sd32) begin
-          if ((s3_vote || (magnitude_boundary > (magnitude_centre <<< 2) + 14'sd64)) && !s3_lock) begin
-            lock_next = 1'b1;
-            step = 10'sd256;
-            vote_next = 1'b0;
-          end else begin
-            vote_next = 1'b1;
-          end
-        end else if (magnitude_centre > magnitude_boundary + 14'sd8) begin
-          vote_next = 1'b0;
-        end
-      end
-      if (valid && !fast && (s3_mode != GUARD) && (s3_mode != END_BR) && (decision != s3_last)) begin
-        freq_next = freq_gfsk;
-      end
-      if ((s3_mode == SEARCH) && !plausible) begin
-        freq_next = 9'sd0;
+      if (estimated) begin
+        freq_next = freq_estimate;
+      end else if (transition && !fast) begin
+        freq_next = freq_moved;
+      end else begin
+        freq_next = freq_kept;
       end
       bits_valid = 1'b1;
-      bits = {2'b00, decision};
+      bits = {2'b00, chosen.decision};
     end else begin
       if (s3_carrier && (s3_mode == EDR)) begin
         step = edr_step;
@@ -775,7 +823,7 @@ module lane_update (
       s5_opening <= opening;
       s5_fast <= fast;
       s5_modulated <= modulated;
-      s5_estimate_made <= had_estimate || (estimated && plausible);
+      s5_estimate_made <= had_estimate || (estimated && with_estimate.plausible);
       s5_move <= s3_move;
       s5_late <= s3_late;
       s5_state <= {high, s3_state};
