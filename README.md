@@ -16,15 +16,16 @@ clock.
 
 ## State of main
 
-Main's RTL differs from every laid-out run. Commit 2a83e8f changes the lanes:
+Main's RTL differs from every laid-out run. Commits 2a83e8f and e3d9fdd
+change the lanes:
 the GFSK frequency loop rounds to the nearest, F is taken from the carrier
 itself after a low symbol, so that packets up to 75 kHz off their channel
 are acquired, and the acquisition step stores a boundary that spans one
 symbol (plan, Frequency loop and Timing loop; model run M4). Commit d1eb6d5
 drops the status sample that stands at a `presetn` release, so that the
 first status read after it is fresh. The bench on that RTL passes every run
-but packets (model run M4), and the layout of that RTL is run R18, which
-has not finished. Every layout figure below, the release's and R16's and
+but packets (model run M4), and the layout of that RTL is run R18 (`make
+signoff` of e3d9fdd from an empty folder), which has not finished. Every layout figure below, the release's and R16's and
 R17's, is of the previous RTL (commit e7f8663 and before), and the sign-off
 of the current RTL waits for R18.
 
