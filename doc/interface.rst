@@ -501,8 +501,8 @@ Status samples
 The clk domain takes a sample of AGC_CODE, DROP_COUNT, REC_COUNT,
 SYNC_COUNT and the 48-bit time base in one clock edge and sends it to pclk,
 and starts the next sample as soon as the previous one has been
-acknowledged. A new sample arrives at least every 6 clk and 6 pclk cycles
-(195 ns), and a status read returns a sample taken at most 6 clk and 9 pclk
+acknowledged. Samples arrive at most 6 clk and 6 pclk cycles (195 ns)
+apart, and a status read returns a sample taken at most 6 clk and 9 pclk
 cycles (255 ns) before the edge at which ``apb_prdata`` is registered. Each
 status word is read from one sample, and one read never mixes two samples.
 A sample's AGC_CODE is the code that ``adc_agc`` shows from the sample's edge
