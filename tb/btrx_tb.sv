@@ -2613,7 +2613,7 @@ module btrx_tb;
       apb_burst(polls > 0);
       if (burst_error[0])
         check_fail($sformatf("%s: pslverr on STATUS read %0d after presetn", label, polls));
-      if (burst_rdata[0][0] && polls < 2)
+      if (burst_rdata[0][0] && polls < 5)
         check_fail($sformatf("%s: STATUS %08h, valid already in read %0d, registered at edge %0d after presetn",
                              label, burst_rdata[0], polls, 3 + 2 * polls));
       polls++;
