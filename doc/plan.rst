@@ -1730,11 +1730,12 @@ for 0 and 4), the error is ``e = E' s - E s'`` with ``E = clamp(r >> 4, -8,
 7)`` and the primed values those of the last symbol. t moves by
 ``-clamp(2 e, -96, 96)`` on symbols that hold the carrier.
 
-**Switch to EDR.** The guard sums the residuals of sync changes 5, 6 and 7
-(centre indices 69 to 71), each ``(c - 256 x) >> 5`` with c the change
-and x the expected code, with the signs -1, +1 and +1 into the 7-bit
-saturating sum S, and the switch moves t by ``-6 S``. A sync sequence that
-arrives late by a fraction of a sample gives a positive S.
+**Switch to EDR.** The guard sums the residuals of sync changes 6 and 7
+(centre indices 70 and 71), each ``(c - 256 x) >> 3`` with c the change
+and x the expected code, into the 7-bit saturating sum S, and the switch
+moves t by ``-3 S``. A sync sequence that arrives late by a fraction of a
+sample gives a positive S. The two changes and the scale are fitted to the
+centre at which the EDR timing loop settles (model run M5).
 
 Frequency loop
 ~~~~~~~~~~~~~~
@@ -2021,13 +2022,14 @@ Open points
   after the headers; with a neighbour on air at about the same power during
   the payload, captured bits can be wrong.
 - EDR symbols are taken by linear interpolation between two samples, whose
-  error is largest in the middle of the pair (up to about 20 degrees at TAPS
-  4, against the 22.5 degrees that the eight-level decision allows). In
-  random draws of 3,160 isolated EDR packets with no carrier offset
-  (``model/draws.py``, model run M4) 10, 4 and 3 have a code wrong at TAPS
-  4, 5 and 6.
-- The sync estimate leaves about 0.13 sample rms at the switch to EDR, and
-  the first payload symbols carry it until the EDR loop has pulled in.
+  error is largest in the middle of the pair (up to about 16 degrees at TAPS
+  4 once the loop has settled, against the 22.5 degrees that the
+  eight-level decision allows). The switch to EDR leaves about 0.1 sample
+  rms (23 to 28/256) of the move that the EDR timing loop then makes over
+  about 20 symbols, and the first payload symbols carry it. In random draws
+  of 6,320 isolated EDR packets with no carrier offset (``model/draws.py``,
+  draws 41 to 120, model run M5) 4, 1 and 2 have a code wrong at TAPS 4, 5
+  and 6, and one is missed at TAPS 4.
 
 Verification
 ------------

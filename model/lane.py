@@ -57,8 +57,9 @@ SYNC_FIRST = 64                              # centre of the first EDR sync chan
 SYNC_DECIDE = 72                             # last change scored, the EDR decision
 SYNC_LAST = 73                               # tenth change, taken in EDR mode without bits
 SYNC_STEPS = bt.EDR_SYNC_PHASES
-# the sync changes whose timing error is summed, with its sign: w = sin(next) - sin(last)
-SYNC_WEIGHTS = {69: -1, 70: 1, 71: 1}
+# the sync changes whose timing error is summed, in whole phase LSB, and the scale of the
+# sum at the switch: fitted to the centre at which the EDR timing loop settles (model run M5)
+SYNC_WEIGHTS = {70: 1, 71: 1}
 SYNC_STRONG = 80 << 3           # 112 degrees, beyond any GFSK symbol
 
 # LOOP CONSTANTS
@@ -71,7 +72,7 @@ OPEN_MODULATION = 6 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is 
 SEARCH_GAIN = 1                 # T -= e >> gain, T in 1/256 sample, e in 1/8 LSB per sample
 TRACK_GAIN = 3
 EDR_GAIN = 1
-SYNC_SCALE = 6                  # T -= sum * SYNC_SCALE at the switch to EDR
+SYNC_SCALE = 3                  # T -= sum * SYNC_SCALE at the switch to EDR
 VOTE_RATIO = 2
 CLEAR_SHIFT = 2
 STRONG_RATIO = 4
@@ -435,7 +436,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
                 expect = _sync_expect(index)
                 score += int(_sync_match(change, index))
                 if index in SYNC_WEIGHTS:
-                    residual = signed(change - (expect << 8), 11) >> (FREQ_FRAC + 2)
+                    residual = signed(change - (expect << 8), 11) >> FREQ_FRAC
                     sync_sum = clamp(sync_sum + SYNC_WEIGHTS[index] * residual, 7)
     else:
         # EDR phase change on the interpolated centre

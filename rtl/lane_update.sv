@@ -718,7 +718,6 @@ module lane_update (
   logic [3:0]  score_next;
   logic signed [10:0] sync_residual;
   logic        sync_weighted;
-  logic        sync_negative;
 
   always_comb begin
     step = 10'sd0;
@@ -778,8 +777,7 @@ module lane_update (
 
   assign score_next = s3_score + {3'd0, (s3_mode == GUARD) && s3_taking && in_sync && sync_match};
   assign sync_residual = s4_guard_change - (expect_minus ? 11'sd1280 : 11'sd768);
-  assign sync_weighted = (s3_mode == GUARD) && s3_taking && (s3_index >= 13'd69) && (s3_index <= 13'd71);
-  assign sync_negative = s3_index == 13'd69;
+  assign sync_weighted = (s3_mode == GUARD) && s3_taking && (s3_index >= 13'd70) && (s3_index <= 13'd71);
 
   logic [95:0] s5_state;
   logic        s5_blank;
@@ -810,7 +808,6 @@ module lane_update (
   logic [3:0]  s5_score;
   logic signed [10:0] s5_sync_residual;
   logic        s5_sync_weighted;
-  logic        s5_sync_negative;
   logic        s5_opening;
   logic        s5_fast;
   logic        s5_modulated;
@@ -855,7 +852,6 @@ module lane_update (
       s5_score <= score_next;
       s5_sync_residual <= sync_residual;
       s5_sync_weighted <= sync_weighted;
-      s5_sync_negative <= sync_negative;
     end
   end
 
@@ -917,12 +913,12 @@ module lane_update (
   assign acc_taken = (s5_taking && s5_bits_valid) ? (s5_acc | placed) : s5_acc;
   assign held_taken = (s5_taking && s5_bits_valid) ? s5_held + (wide ? 6'd3 : 6'd1) : s5_held;
 
-  logic signed [7:0] sum_total;
+  logic signed [8:0] sum_total;
   logic signed [6:0] sum_next;
 
-  assign sum_total = 8'(s5_sum) + (s5_sync_negative ? -8'(s5_sync_residual >>> 5) : 8'(s5_sync_residual >>> 5));
+  assign sum_total = 9'(s5_sum) + 9'(s5_sync_residual >>> 3);
   assign sum_next = !s5_sync_weighted ? s5_sum
-                  : ((sum_total > 8'sd63) ? 7'sd63 : ((sum_total < -8'sd64) ? -7'sd64 : 7'(sum_total)));
+                  : ((sum_total > 9'sd63) ? 7'sd63 : ((sum_total < -9'sd64) ? -7'sd64 : 7'(sum_total)));
 
   logic signed [10:0] time_stepped;
   logic        max_end;
@@ -970,9 +966,9 @@ module lane_update (
   logic        search_reset;
   logic        sync_found;
 
-  logic signed [10:0] sync_shift;      // 6 S
+  logic signed [10:0] sync_shift;      // 3 S
 
-  assign sync_shift = (11'(s6_sum) <<< 2) + (11'(s6_sum) <<< 1);
+  assign sync_shift = (11'(s6_sum) <<< 1) + 11'(s6_sum);
 
   always_comb begin
     next_mode = s5_mode;
