@@ -142,5 +142,5 @@ checks give the model's figures::
 their pending rows are removed; the same runs fail on the lane of 17599de
 (clean: channel 43 not exact; offset: 24 missing). Commit e3d9fdd forms
 stage 5's two outcomes from stage 4 alone, because bits 95:64 reach the
-lane half a cycle late, and the bench gives the same results on it. No
-netlist of the new RTL has been simulated, and its layout is run R18.
+lane half a cycle late, and the bench gives the same results on it. Its
+layout is run R18, which also simulates its synthesized netlist.

@@ -699,6 +699,19 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
        DRC or LVS run
      - not measured (no sign-off)
      - route-r17.rst
+   * - R18
+     - e3d9fdd from an empty build folder, and 233b18e (same stage inputs)
+       again from empty after the first folder was lost
+     - ``make signoff`` through detailed route (0 violations); stopped in
+       the ECO's first round once 795ce65 changed the lanes. Figures
+       through global route equal between the two starts
+     - +0.040 (GRT)
+     - 0
+     - +0.095 ff (GRT)
+     - 0
+     - 0 violations after detailed route; no DRC or LVS run
+     - lanes 12,544 and 12,521; 49.9 % at global placement
+     - route-r18.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

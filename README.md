@@ -21,20 +21,26 @@ change the lanes:
 the GFSK frequency loop rounds to the nearest, F is taken from the carrier
 itself after a low symbol, so that packets up to 75 kHz off their channel
 are acquired, and the acquisition step stores a boundary that spans one
-symbol (plan, Frequency loop and Timing loop; model run M4). Commit d1eb6d5
+symbol (plan, Frequency loop and Timing loop; model run M4). Commit 795ce65
+moves the centre at the switch to EDR by a sync sum fitted to where the EDR
+timing loop settles (plan, Switch to EDR; model run M5). Commit d1eb6d5
 drops the status sample that stands at a `presetn` release, so that the
 first status read after it is fresh. The bench on that RTL passes every run
-but packets (model run M4), and the layout of that RTL is run R18 (`make
-signoff` of e3d9fdd from an empty folder), which has not finished. Every layout figure below, the release's and R16's and
-R17's, is of the previous RTL (commit e7f8663 and before), and the sign-off
-of the current RTL waits for R18.
+but packets (model run M5). The layout of that RTL is run R19 (`make
+signoff` of 795ce65 from an empty folder), which has not finished; run R18,
+of the lanes before 795ce65, was stopped in its ECO (`runs/route-r18.rst`).
+Every layout figure below, the release's and R16's and R17's, is of the
+previous RTL (commit e7f8663 and before), and the sign-off of the current
+RTL waits for R19.
 
-In random draws of isolated packets through the model (model run M4) no
-packet up to 75 kHz off is missed, and 3 to 10 EDR packets in 3,160 still
-have a code wrong, from the linear interpolation between two samples
-(plan, Open points). Captures are held exact only while the neighbouring
-channels are quiet after the headers; with a neighbour on air at about the
-same power during the payload, captured bits can be wrong.
+In random draws of isolated packets through the model (model runs M4 and
+M5) no packet up to 75 kHz off is missed; of 6,320 EDR packets with no
+offset, 4, 1 and 2 still have a code wrong at TAPS 4, 5 and 6 and one is
+missed at TAPS 4, in the first payload symbols or from the linear
+interpolation between two samples (plan, Open points). Captures are held
+exact only while the neighbouring channels are quiet after the headers;
+with a neighbour on air at about the same power during the payload,
+captured bits can be wrong.
 
 ## Release 1.0
 
@@ -235,9 +241,10 @@ Open:
 - The packets case (W2): on main's RTL 9 of 79 sync words missed and 1
   packet not exact (model run M4; channel 8's lost symbol of run M3 is
   mended), and with it coverage, mutants and gatesim.
-- The EDR codes that linear interpolation still gets wrong in random draws,
-  and captures with a neighbour on air during the payload, as above.
-- The layout, sign-off and views of main's RTL (run R18).
+- The EDR codes still wrong in random draws (first payload symbols and the
+  linear interpolation), and captures with a neighbour on air during the
+  payload, as above.
+- The layout, sign-off and views of main's RTL (run R19).
 - Record (S-R16): 1,344 excepted endpoints against the release's 1,346 in
   `runs/signoff.csv`; the difference is one antenna diode pin on the
   `rst_n` port net of R12 (traced; R11 has the same count), counted under
