@@ -121,7 +121,10 @@ The commands, from ``model/``::
 
 The codes still wrong are in the first payload symbols or at mid fraction;
 the one clean packet missing at TAPS 4 (draw 77, channel 65, a 2-DH1) is
-missing with either rule and is not traced. Every code exact is not reached
+missing with either rule: in search the offset estimate went on into the
+sync word and took F = 180 (about 88 kHz) with no carrier offset, and the
+decisions then missed the sync word. Why the estimates did not end two
+symbols after the modulation began is not traced. Every code exact is not reached
 (plan, Open points).
 
 Cases through the model (``model/btrx.py``) give M4's figures: every case
