@@ -90,7 +90,8 @@ Random draws, packets missing and packets with a bit wrong, the lane of
 e3d9fdd (M4) against the new rule. Clean draws as above; offset draws as in
 M4 (POLL, NULL, DH1, 2-DH1 and 3-DH1, offsets uniform in +-75 kHz, index
 0.28 to 0.35, clock within +-20 ppm, leads 0.5 to 2.5 us, 32 draws of 60).
-Draws 41 to 120 took no part in choosing the rule.
+The rule was chosen on draws 1 to 40 before draws 41 to 120 were run;
+the trials left out above ran on draws 41 to 120 after it.
 
 .. list-table::
    :header-rows: 1
