@@ -1762,10 +1762,13 @@ F has 9 bits, signed (+-125 kHz), and saturates.
   move F meanwhile. An estimate with ``|D| >= 768`` clears F and counts as
   none. The estimates go on while the carrier is unmodulated and for two
   symbols after the first one, with an estimate made before or on it,
-  whose ``|fb|`` or ``|fc|`` exceeds 48. The preamble and the first sync
+  whose ``|fb|`` or ``|fc|`` exceeds 40. The preamble and the first sync
   bit alternate, so the last estimate lies within them whatever the
   carrier's lead, and the sync word that follows is decided with the
-  offset removed.
+  offset removed. The alternating preamble turns the phase by as little as
+  3 to 12 LSB a half symbol, so a higher threshold can see the modulation
+  late and take the last estimates over the first sync bits (model run
+  M5).
 - In guard F holds, so the header's estimate reaches the EDR payload.
 - EDR payload: F moves by one unit towards the residual r, on symbols that
   hold the carrier, from the first payload symbol on.

@@ -68,7 +68,7 @@ GFSK_SHIFT = 4
 FREQ_IMPLAUSIBLE = 96 << FREQ_FRAC      # |D| of 3 pi/4 or more clears F in search
 VOTE_MARGIN = 4 << FREQ_FRAC
 OPEN_SYMBOLS = 2                # symbols of the offset estimate after modulation begins
-OPEN_MODULATION = 6 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is modulated
+OPEN_MODULATION = 5 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is modulated
 SEARCH_GAIN = 1                 # T -= e >> gain, T in 1/256 sample, e in 1/8 LSB per sample
 TRACK_GAIN = 3
 EDR_GAIN = 1

@@ -603,7 +603,7 @@ module lane_update (
     logic              vote;
     logic              lock;
     logic              plausible;   // |D| below 3 pi/4
-    logic              loud;        // |fb| or |fc| above 48: the carrier is modulated
+    logic              loud;        // |fb| or |fc| above 40: the carrier is modulated
   } outcome_t;
 
   function automatic outcome_t gfsk_outcome(input logic signed [10:0] change,
@@ -621,7 +621,7 @@ module lane_update (
     magnitude_boundary = boundary_freq[13] ? -boundary_freq : boundary_freq;
     magnitude_centre = centre_freq[13] ? -centre_freq : centre_freq;
     out.plausible = (change < 11'sd768) && (change > -11'sd768);
-    out.loud = (magnitude_boundary > 14'sd48) || (magnitude_centre > 14'sd48);
+    out.loud = (magnitude_boundary > 14'sd40) || (magnitude_centre > 14'sd40);
 
     if (upcoming == out.decision) begin
       ted_error = 14'sd0;
