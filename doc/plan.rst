@@ -2032,7 +2032,7 @@ Open points
   about 20 symbols, and the first payload symbols carry it. In random draws
   of 6,320 isolated EDR packets with no carrier offset (``model/draws.py``,
   draws 41 to 120, model run M5) 4, 1 and 2 have a code wrong at TAPS 4, 5
-  and 6, and one is missed at TAPS 4.
+  and 6.
 
 Verification
 ------------

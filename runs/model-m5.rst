@@ -1,10 +1,12 @@
-Model run M5: the move at the switch to EDR
-===========================================
+Model run M5: the move at the switch to EDR, and the end of the offset estimate
+================================================================================
 
 Run M5 measures, on random draws of isolated 2 and 3 Mb/s packets through
 the bit-exact channelizer and lane (``model/draws.py``), where the EDR
-payload's wrong codes of model run M4 come from, and replaces the sync sum
-that moves the centre at the switch to EDR. A draw is M4's clean draw: 79
+payload's wrong codes and the one missed packet of model run M4's kind come
+from. It replaces the sync sum that moves the centre at the switch to EDR
+(commit 795ce65) and lowers the threshold at which the offset estimate sees
+the carrier modulated (commit b603b8f). A draw is M4's clean draw: 79
 packets on every fourth channel in four windows, 15 converter LSB with 0.3
 LSB of noise, no carrier offset, index 0.32, ideal clock, guards 4.75 to
 5.25 us, leads 0.5 to 2.5 us.
@@ -83,15 +85,27 @@ left by a least-squares fit on the changes named and by each rule:
 Figures in 1/256 sample. The tool counts a packet only when the lane has
 settled for 20 payload symbols, so shorter packets are left out.
 
+Missed packet
+-------------
+
+One clean 2-DH1 at TAPS 4 (draw 77, channel 65) was missed with either
+rule. The alternating preamble turned the phase by only 3 to 12 LSB a half
+symbol, so ``|fb|`` and ``|fc|`` passed 48 only about three symbols after
+the preamble began; the two estimates that follow fell on the first sync
+bits, two ones, and the last took F = 180 (about 88 kHz) with no carrier
+offset, and the sync word was missed. With the threshold at 40 the
+modulation is seen in time and the packet is caught (plan, Frequency loop).
+
 Results
 -------
 
 Random draws, packets missing and packets with a bit wrong, the lane of
-e3d9fdd (M4) against the new rule. Clean draws as above; offset draws as in
+e3d9fdd (M4) against the lane of b603b8f (both changes). Clean draws as above; offset draws as in
 M4 (POLL, NULL, DH1, 2-DH1 and 3-DH1, offsets uniform in +-75 kHz, index
 0.28 to 0.35, clock within +-20 ppm, leads 0.5 to 2.5 us, 32 draws of 60).
 The rule was chosen on draws 1 to 40 before draws 41 to 120 were run;
-the trials left out above ran on draws 41 to 120 after it.
+the trials left out above ran on draws 41 to 120 after it, and the
+threshold was lowered for the miss that draws 41 to 120 showed.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +119,7 @@ the trials left out above ran on draws 41 to 120 after it.
      - 0 + 4 / 0 + 0
      - 0 + 3 / 0 + 0
    * - clean, draws 41 to 120, 6,320 packets
-     - 1 + 15 / 1 + 4
+     - 1 + 15 / 0 + 4
      - 0 + 5 / 0 + 1
      - 0 + 10 / 0 + 2
    * - offset, 1,920 packets
@@ -120,23 +134,22 @@ The commands, from ``model/``::
     python3 draws.py --taps T --seeds 1 32 --count 60 --kinds POLL,NULL,DH1,2-DH1,3-DH1 \
         --offset 75e3 --index 0.28 0.35 --ppm 20 --jobs 6
 
-The codes still wrong are in the first payload symbols or at mid fraction;
-the one clean packet missing at TAPS 4 (draw 77, channel 65, a 2-DH1) is
-missing with either rule: in search the offset estimate went on into the
-sync word and took F = 180 (about 88 kHz) with no carrier offset, and the
-decisions then missed the sync word. Why the estimates did not end two
-symbols after the modulation began is not traced. Every code exact is not reached
-(plan, Open points).
+With the sync rule alone (795ce65) the figures are the same but for the
+clean draw 77 miss (1 + 4 at TAPS 4 in draws 41 to 120). Offset draws 33 to
+96 (3,840 packets at each TAPS) give 0 + 1, 0 + 0 and 0 + 0 with either
+threshold, and clean draws 1 to 40 at 4 LSB of amplitude at TAPS 5 are all
+exact with either. The codes still wrong are in the first payload symbols
+or at mid fraction. Every code exact is not reached (plan, Open points).
 
 Cases through the model (``model/btrx.py``) give M4's figures: every case
 passes but packets (9 missing, 1 not exact, the same channels) and burst
-(977 of 1,106 exact, captures not judged). In ``slip`` the symbol that
+(captures not judged: 983 of 1,106 exact, against 977). In ``slip`` the symbol that
 channel 14 loses to the alignment limit now falls in record 35 of 50, one
 record earlier, since its EDR payload starts nearer to where the loop
 settles; the bench's expected record follows the model.
 
-The sign-off bench on RTL (``signoff run signoff/btrx.toml --only
-design,bench``): every run passes but packets, whose two failed checks give
+The sign-off bench on the RTL of b603b8f (``signoff run signoff/btrx.toml
+--only design,bench``): every run passes but packets, whose two failed checks give
 M4's figures (9 of 79 packets missing and 1 not exact; 70 header end
 records for 79 packets). With the bench's old expectation for ``slip``
 (record 36 on channel 14), ``run/test=agc,seed=2,then=slip`` fails with
