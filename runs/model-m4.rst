@@ -37,7 +37,7 @@ is the offset over the unmodulated carrier and over the alternating
 preamble at any timing, and uses it for the same symbol's decision, timing
 error and vote. The estimates go on while the carrier is unmodulated and
 for two symbols after the first modulated one (``|fb|`` or ``|fc|`` over
-48), so the last one falls inside the preamble and the first sync bit for
+48; 40 from model run M5), so the last one falls inside the preamble and the first sync bit for
 any carrier lead. The window's oldest bits hold P and two flags, and a
 marker bit counts the symbols. An estimate with ``|D| >= 768`` counts as
 none: in the strong case the first estimate took P from the first sample
