@@ -712,6 +712,18 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 violations after detailed route; no DRC or LVS run
      - lanes 12,544 and 12,521; 49.9 % at global placement
      - route-r18.rst
+   * - R19
+     - b603b8f from an empty build folder (a first start of 795ce65
+       stopped in global placement)
+     - ``make signoff`` through detailed route; stopped in the ECO at the
+       end of the session
+     - -0.098 (GRT)
+     - -0.098 (GRT)
+     - +0.049 ff (GRT)
+     - 0
+     - 5 violations after detailed route; no DRC or LVS run
+     - lanes 12,582 and 12,507; 50.1 % at global placement
+     - route-r19.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);
