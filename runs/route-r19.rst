@@ -40,7 +40,8 @@ global route     13.4 min     ss setup -0.045 ns after the timing
 detailed route   85.8 min     5 violations left after the 24th
                               iteration (R18: 0); 4,640,721 um of
                               wire, 690,647 vias; stamped
-ECO              started      stopped by the end of the session
+ECO              stopped      started at 08:45 UTC; stopped in its
+                              first round by the end of the session
 ===============  ===========  ========================================
 
 Gate simulation of R19's synthesized netlist (``signoff run
