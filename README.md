@@ -56,7 +56,7 @@ the README, the integration notes and `signoff/pending`. The run's record
 is `runs/route-r11.rst`, its figures are in `runs/signoff.csv`, and its
 views come from `make views` (below); its layout picture is
 `doc/images/route-r11-units.png`. The figures and the targets table below
-are R11's; the picture at the top is R16's final layout, the latest, on
+are R11's; the picture at the top is R17's final layout (equal to R16's), the latest final database (R18 and R19 have none), on
 the floorplan that moved the edge macros.
 
 Since the release, main's flow has moved on. Its latest complete run is R16
