@@ -2024,15 +2024,15 @@ Open points
 - Captures are held exact only while the neighbouring channels are quiet
   after the headers; with a neighbour on air at about the same power during
   the payload, captured bits can be wrong.
-- EDR symbols are taken by linear interpolation between two samples, whose
-  error is largest in the middle of the pair (up to about 16 degrees at TAPS
-  4 once the loop has settled, against the 22.5 degrees that the
-  eight-level decision allows). The switch to EDR leaves about 0.1 sample
-  rms (23 to 28/256) of the move that the EDR timing loop then makes over
-  about 20 symbols, and the first payload symbols carry it. In random draws
-  of 6,320 isolated EDR packets with no carrier offset (``model/draws.py``,
-  draws 41 to 120, model run M5) 4, 1 and 2 have a code wrong at TAPS 4, 5
-  and 6.
+- Every EDR code exact is not reached. In random draws of 6,320 isolated
+  EDR packets with no carrier offset (``model/draws.py``, draws 41 to 120,
+  model run M5) 4, 1 and 2 have a code wrong at TAPS 4, 5 and 6. Both
+  causes are in the symbol timing (model run M6). The switch to EDR leaves
+  about 0.1 sample rms (23 to 28/256) of the move, and a start outside the
+  range of centres at which every code is right costs the first payload
+  symbols. Once settled, the EDR timing loop is drawn towards the middle of
+  the slot, where the linear interpolation between the two samples is
+  worst, by up to about 30/256 at TAPS 4.
 
 Verification
 ------------

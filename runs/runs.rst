@@ -513,6 +513,32 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - model-m4.rst: F rounded to the nearest and an offset estimate from
        the carrier after a low symbol; no packet up to 75 kHz missed, about
        1 EDR packet in 300 to 1,000 with a code wrong (interpolation)
+   * - M5
+     - 795ce65 and b603b8f
+     - model draws of isolated packets at TAPS 4, 5 and 6 and every case;
+       bench on RTL: eleven of twelve runs pass, packets 9 missing and 1 not
+       exact
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m5.rst: the sync sum at the switch to EDR fitted to where the
+       EDR loop settles, and the offset estimate's lower threshold; 4, 1
+       and 2 of 6,320 clean EDR packets with a code wrong
+   * - M6
+     - b603b8f (tool of the commit that adds the record)
+     - model traces of the seven EDR packets that M5's draws 41 to 120
+       capture with a code wrong
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m6.rst: the switch's move and the settled EDR loop at mid
+       fraction; a step by fraction left out
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the

@@ -1,0 +1,183 @@
+import argparse
+from multiprocessing import Pool
+
+import channelizer as ch
+import draws
+import gen_cases
+import lane
+
+# For every EDR packet of a random draw that is not captured exactly, this
+# tool gives the centre that the lane takes at the switch to EDR and the
+# window of centres at which every payload code would be exact with the EDR
+# timing loop held. A start outside the window is the switch's error; a
+# wrong code inside it comes from the settled loop.
+SWEEP = range(-256, 257, 16)
+SETTLED = range(30, 50)
+
+
+def centre(field, mode, align):
+    """Centre in 1/256 sample against the channel's sample grid."""
+    return lane.time_value(field, mode) - 256 * align
+
+
+def run_lane(stream, channel, first_pair, config, want, shift=None):
+    """Switch centres, payload centres and wrong codes; with shift, the loop held after the switch."""
+    state, align = 0, 0
+    switch, payload, wrong = None, [], []
+    for pair in range(first_pair, len(stream) // 2):
+        s0 = ch.pack_sample(stream[2 * pair - align])
+        s1 = ch.pack_sample(stream[2 * pair + 1 - align])
+        before = lane.unpack(state)
+        mode = before["mode"]
+        held = shift is not None and mode == lane.MODE_EDR
+        limit = lane.STEP_LIMIT
+        lane.STEP_LIMIT = 0 if held else limit
+        try:
+            result = lane.symbol(state, s0, s1, align, config, channel, fresh=int(pair == first_pair))
+        finally:
+            lane.STEP_LIMIT = limit
+        after = lane.unpack(result.state)
+        state = result.state
+
+        # the switch, moved by the sweep's shift
+        if mode == lane.MODE_GUARD and after["mode"] == lane.MODE_EDR:
+            moved = lane.time_value(after["time"], lane.MODE_EDR)
+            if shift is not None:
+                moved += shift
+                after["time"] = lane.time_field(moved, lane.MODE_EDR)
+                state = lane.pack(after)
+            switch = (centre(before["time"], mode, align), moved - 256 * result.align)
+
+        # payload codes, as the lane decides them
+        index = before.get("syms", 0) + 1
+        if mode == lane.MODE_EDR and index > lane.SYNC_LAST:
+            symbol = index - lane.SYNC_LAST - 1
+            if symbol >= len(want):
+                break
+            time = lane.time_value(before["time"], mode)
+            phase = lane.cordic(lane.interpolate(s0, s1, max(0, min(15, time >> 4))))[0]
+            change = lane.phase_change(phase, before["centre"], before["freq"])
+            code = lane.dpsk_code(change)
+            payload.append(time - 256 * align)
+            if code != want[symbol]:
+                wrong.append((symbol, code, want[symbol], lane.signed(change - (want[symbol] << 8), 11)))
+        elif switch is not None and mode not in (lane.MODE_GUARD, lane.MODE_EDR):
+            break
+
+        state, granted = lane.grant(state, result.request, 1)
+        align = result.align if granted is None else granted
+    return switch, payload, wrong
+
+
+def windows(counts):
+    """Ranges of swept centres with no wrong code."""
+    spans, start, last = [], None, None
+    for value, count in sorted(counts.items()):
+        if count == 0 and start is None:
+            start = value
+        if count == 0:
+            last = value
+        if count and start is not None:
+            spans.append((start, last))
+            start = None
+    if start is not None:
+        spans.append((start, last))
+    return spans
+
+
+def held_counts(stream, channel, first, config, want):
+    counts = {}
+    for shift in SWEEP:
+        moved, _, held_wrong = run_lane(stream, channel, first, config, want, shift)
+        counts[moved[1]] = len(held_wrong)
+    return counts
+
+
+def channel_streams(options, seed):
+    packets, i_samples, q_samples = draws.draw(options, seed)
+    symbols = ch.corner_turn(ch.frames_exact(i_samples, q_samples, options.taps))
+    config = lane.Config()
+    config.carrier_thr = round(draws.THRESHOLD_PER_LSB * options.amplitude)
+    config.max_sym = gen_cases.MAX_SYMBOLS
+    return packets, symbols, config, ch.first_valid_pair(options.taps)
+
+
+def settled_offsets(options, seed):
+    """(fraction, settled centre less the middle of the widest held window) of each long 3-DH1."""
+    packets, symbols, config, first = channel_streams(options, seed)
+    rows = []
+    for packet in packets:
+        want = packet.payload_codes
+        if packet.kind != "3-DH1" or len(want) < 32:
+            continue
+        stream = symbols[:, packet.channel].reshape(-1, 2)
+        switch, payload, _ = run_lane(stream, packet.channel, first, config, want)
+        spans = windows(held_counts(stream, packet.channel, first, config, want))
+        if switch is None or len(payload) < 32 or not spans:
+            continue
+        low, high = max(spans, key=lambda span: span[1] - span[0])
+        settled = sum(payload[20:32]) / 12
+        rows.append((int(settled) % 256 // 16, settled - (low + high) / 2))
+    return rows
+
+
+def packet_report(options, seed, channel):
+    packets, symbols, config, first = channel_streams(options, seed)
+    packet = next(p for p in packets if p.channel == channel)
+    stream = symbols[:, channel].reshape(-1, 2)
+    want = packet.payload_codes
+    switch, payload, wrong = run_lane(stream, channel, first, config, want)
+    lines = [f"seed {seed} channel {channel} {packet.kind}: guard {packet.guard_us:.2f} us,"
+             f" {len(want)} payload symbols"]
+    if switch is None:
+        return lines + ["  no switch to EDR"]
+    settled = [payload[k] for k in SETTLED if k < len(payload)]
+    where = f", {sum(settled) / len(settled):.0f} in symbols 30 to 49" if settled else ""
+    first_wrong = ""
+    if wrong:
+        symbol, code, wanted, residual = wrong[0]
+        first_wrong = f", the first at symbol {symbol} (code {code} for {wanted}, residual {residual:+d})"
+    lines.append(f"  lane: centre {switch[0]} before the switch, {switch[1]} after{where};"
+                 f" {len(wrong)} codes wrong{first_wrong}")
+    spans = windows(held_counts(stream, channel, first, config, want))
+    text = ", ".join(f"{low} to {high}" for low, high in spans) or "none"
+    margins = [min(switch[1] - low, high - switch[1]) for low, high in spans if low <= switch[1] <= high]
+    place = f"inside, {margins[0]} from its edge" if margins else "outside"
+    lines.append(f"  loop held: every code exact at centres {text} (step 16); the switch's centre is {place}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--taps", type=int, default=ch.TAPS)
+    parser.add_argument("--seeds", type=int, nargs=2, default=[1, 8])
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--settled", action="store_true", help="settled centre against the held window, by fraction")
+    options = parser.parse_args()
+    for name, value in (("count", 80), ("kinds", "2-DH1,3-DH1"), ("offset", 0.0), ("index", [0.32, 0.32]),
+                        ("ppm", 0.0), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", 15.0),
+                        ("noise", 0.3)):
+        setattr(options, name, value)
+    seeds = range(options.seeds[0], options.seeds[1] + 1)
+    if options.settled:
+        with Pool(options.jobs) as pool:
+            rows = [row for rows in pool.starmap(settled_offsets, [(options, seed) for seed in seeds]) for row in rows]
+        print(f"TAPS {options.taps}: {len(rows)} 3-DH1 packets of 32 symbols or more in {len(seeds)} draws")
+        for fraction in range(16):
+            offsets = [offset for at, offset in rows if at == fraction]
+            if offsets:
+                mean = sum(offsets) / len(offsets)
+                print(f"  fraction {fraction:2d}: {len(offsets):3d} packets, settled centre {mean:+6.1f}"
+                      " from the window's middle")
+        return
+    with Pool(options.jobs) as pool:
+        rows = [row for rows in pool.starmap(draws.run_seed, [(options, seed) for seed in seeds]) for row in rows]
+        failed = [(row[0], row[1]) for row in rows if row[-1] != "exact"]
+        reports = pool.starmap(packet_report, [(options, seed, channel) for seed, channel in failed])
+    for lines in reports:
+        print("\n".join(lines))
+    print(f"TAPS {options.taps}: {len(rows)} packets in {len(seeds)} draws, {len(failed)} not captured exactly")
+
+
+if __name__ == "__main__":
+    main()
