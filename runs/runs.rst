@@ -740,15 +740,16 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - route-r18.rst
    * - R19
      - b603b8f from an empty build folder (a first start of 795ce65
-       stopped in global placement)
-     - ``make signoff`` through detailed route; stopped in the ECO at the
-       end of the session
-     - -0.098 (GRT)
-     - -0.098 (GRT)
-     - +0.049 ff (GRT)
+       stopped in global placement), finished from 2b40a9e
+     - ``make signoff`` through detailed route; ECO (round 6 and its
+       antenna rounds), GDS, views, sign-off S-R19 and the own checks on
+       the same build folder from 2b40a9e (same stage inputs)
+     - +0.096 (S-R19)
      - 0
-     - 5 violations after detailed route; no DRC or LVS run
-     - lanes 12,582 and 12,507; 50.1 % at global placement
+     - met in both modes
+     - 0
+     - 0 DRC, LVS clean, 0 antenna nets; no slew, load or fanout pin over
+     - 67,349; lanes 12,582 and 12,507; 50.1 % at global placement
      - route-r19.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads

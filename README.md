@@ -12,34 +12,36 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Final layout of run R17 (make signoff of e7f8663 from an empty folder; byte-identical to R16's picture), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r17-units.png)
+![Final layout of run R19 (make signoff of b603b8f from an empty folder, finished on the same folder from 2b40a9e; main's RTL), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r19-units.png)
 
 ## State of main
 
-Main's RTL differs from every laid-out run. Commits 2a83e8f and e3d9fdd
-change the lanes:
-the GFSK frequency loop rounds to the nearest, F is taken from the carrier
-itself after a low symbol, so that packets up to 75 kHz off their channel
-are acquired, and the acquisition step stores a boundary that spans one
-symbol (plan, Frequency loop and Timing loop; model run M4). Commit 795ce65
-moves the centre at the switch to EDR by a sync sum fitted to where the EDR
-timing loop settles (plan, Switch to EDR; model run M5), and commit
-b603b8f ends the offset estimate at a lower modulation threshold, so that
-it does not reach the sync word (plan, Frequency loop). Commit d1eb6d5
-drops the status sample that stands at a `presetn` release, so that the
-first status read after it is fresh. The bench on that RTL passes every run
-but packets (model run M5). The layout of that RTL is run R19 (`make
-signoff` of b603b8f from an empty folder), which has not finished; run R18,
-of the lanes before 795ce65, was stopped in its ECO (`runs/route-r18.rst`).
-Every layout figure below, the release's and R16's and R17's, is of the
-previous RTL (commit e7f8663 and before), and the sign-off of the current
-RTL waits for R19.
+Run R19 is the layout of main's RTL: `make signoff` of commit b603b8f from
+an empty build folder, finished on the same folder from commit 2b40a9e,
+whose stage inputs are the same (`runs/route-r19.rst`). Its RTL mends the
+lanes' GFSK frequency loop (rounded to the nearest, F taken from the
+carrier after a low symbol, so that packets up to 75 kHz off their channel
+are acquired), the acquisition step, the move at the switch to EDR and the
+end of the offset estimate (plan, Frequency loop, Timing loop and Switch to
+EDR; model runs M4 and M5), and drops the status sample that stands at a
+`presetn` release. Its sign-off S-R19 ended SIGNOFF FAIL with 24 checks
+passed. It meets setup (+0.096 ns at ss), hold (+0.093 ns at ff),
+recovery and removal in both modes at every corner, static IR drop (VDD
+2.384 %, VSS 2.334 %), every slew, load and fanout limit, the port-register
+skew (0.464 ns at ss, at most 0.5) and the clock-pin slew (113.18 ps at tt),
+with 0 router markers, 0 DRC, LVS clean and 0 antenna nets. Open in S-R19
+are the packets run with the checks that need it (bench, coverage, mutants,
+gatesim, design review W2) and the record, whose reference figures are the
+release's: the larger lanes put the cell area, the synthesized cells
+(67,349 against 65,910) and the wire length outside their 2 %, and the
+excepted endpoints are 1,344 against 1,346. The rule check finds 2,359
+clock-trunk shapes. Every open item stands in `signoff/pending`.
 
 In random draws of isolated packets through the model (model runs M4 and
 M5) no packet up to 75 kHz off is missed; of 6,320 EDR packets with no
-offset, 4, 1 and 2 still have a code wrong at TAPS 4, 5 and 6, in the
-first payload symbols or from the linear
-interpolation between two samples (plan, Open points). Captures are held
+offset, 4, 1 and 2 still have a code wrong at TAPS 4, 5 and 6, from the
+switch's move and from the settled EDR timing loop at mid fraction (model
+run M6; plan, Open points). Every code exact is not reached. Captures are held
 exact only while the neighbouring channels are quiet after the headers;
 with a neighbour on air at about the same power during the payload,
 captured bits can be wrong.
@@ -56,10 +58,11 @@ the README, the integration notes and `signoff/pending`. The run's record
 is `runs/route-r11.rst`, its figures are in `runs/signoff.csv`, and its
 views come from `make views` (below); its layout picture is
 `doc/images/route-r11-units.png`. The figures and the targets table below
-are R11's; the picture at the top is R17's final layout (equal to R16's), the latest final database (R18 and R19 have none), on
-the floorplan that moved the edge macros.
+are R11's; the picture at the top is R19's final layout, on the floorplan
+that moved the edge macros.
 
-Since the release, main's flow has moved on. Its latest complete run is R16
+Since the release, main's flow has moved on. Its latest complete run is R19
+(State of main). The latest complete run of the release's RTL is R16
 (`make signoff` of commit a6b03c2 on a build folder whose stages from the
 platform through detailed routing were built from an empty folder at
 commit e852845 and kept by content; record `runs/route-r16.rst`, layout
