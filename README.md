@@ -244,29 +244,35 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 Open:
 
 - The packets case (W2): on main's RTL 9 of 79 sync words missed and 1
-  packet not exact (model run M4; channel 8's lost symbol of run M3 is
-  mended), and with it coverage, mutants and gatesim.
-- The EDR codes still wrong in random draws (first payload symbols and the
-  linear interpolation), and captures with a neighbour on air during the
-  payload, as above.
-- The layout, sign-off and views of main's RTL (run R19).
-- Record (S-R16): 1,344 excepted endpoints against the release's 1,346 in
+  packet not exact (model runs M4 and M5, S-R19; channel 8's lost symbol
+  of run M3 is mended), and with it coverage, mutants and gatesim (22 of
+  24 items in S-R19).
+- The EDR codes still wrong in random draws (4, 1 and 2 of 6,320 at TAPS
+  4, 5 and 6; the switch's move and the settled EDR loop at mid fraction,
+  model run M6), and captures with a neighbour on air during the payload,
+  as above.
+- Record (S-R19): the cell area, the synthesized cells and the wire length
+  of main's larger lanes are outside 2 % of the release's figures in
+  `runs/signoff.csv`.
+- Record (S-R19 and S-R16): 1,344 excepted endpoints against the release's 1,346 in
   `runs/signoff.csv`; the difference is one antenna diode pin on the
   `rst_n` port net of R12 (traced; R11 has the same count), counted under
   both reset exceptions (trace T6).
   `--record` writes the figure again for a release.
-- The rule check's trunk shapes (2,237 in R16) and its reserved-track
-  shape (1 in R16: the tracks stage is out of the chain), and the
-  utilization, as listed. Trunk nets routed alone with met1 and met2
+- The rule check's trunk shapes (2,359 in R19, 2,237 in R16; no
+  reserved-track shape in R19, 1 in R16 with the tracks stage out of the
+  chain), and the utilization (50.1 % at global placement of R19's
+  inputs), as listed. Trunk nets routed alone with met1 and met2
   closed outside 1.5 um of their pins leave 174 trunk shapes against
   1,686, but the router's repair passes route them again once the signal
   nets are laid (1,873, trace T3).
 - The placement stage's `buffer_ports` passes by an input whose only load
   is a buffer already; the ECO gives such inputs their edge buffer, and the
   fix in the placement stage waits for a run from placement.
-- Release 1.0 on main's flow: R17, `make signoff` of the candidate commit
-  e7f8663 from a clean checkout, reached the GDS; its views, sign-off and
-  own checks, the integration notes with its figures, `--release` and
+- Release 1.0 on main's flow and RTL: R19 is the candidate's layout
+  (`make signoff` of b603b8f from an empty folder, finished on the kept
+  folder from 2b40a9e); `make signoff` of a release commit from a clean
+  checkout, the integration notes with its figures, `--release` and
   `--record` remain.
 - The port check gets both corners' SPEF from `tools/signoff.sh` and fails
   when one is missing (commit 226f741); in R12's, R15's and R16's
