@@ -143,3 +143,10 @@ Layout picture
 
 ``tools/picture.tcl`` with ``PICTURE_UNITS=1`` on R19's ``6_final.odb``
 writes ``doc/images/route-r19-units.png``.
+
+CI rehearsal
+------------
+
+``.ci/run`` on a fresh clone of b9b638c with an empty HOME, beside the
+end of the sign-off: 9 passed, 0 failed in 48 minutes. The commits after it
+change the README, run records, the layout picture and ``signoff/pending``.
