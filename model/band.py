@@ -34,6 +34,7 @@ class Packet:
     payload: list = field(default_factory=list)     # payload bits in air order
     lead: int = LEAD                 # samples of carrier ahead of the preamble
     index: float = bt.GFSK_INDEX
+    rise: int = 0                    # samples of power rise ahead of the lead, 0 for a ramp inside it
 
     @property
     def edr(self):
@@ -76,7 +77,7 @@ class Packet:
 
     @property
     def first(self):
-        return self.start - self.lead
+        return self.start - self.lead - self.rise
 
     def expected_payload(self):
         """Payload as captured: GFSK bits, or EDR phase codes with code bit 0 first."""
@@ -86,7 +87,7 @@ class Packet:
 
 
 def make_packet(rng, channel, kind, start, payload_bytes=None, guard_us=None,
-                offset_hz=None, amplitude=1.0, lead=LEAD, index=bt.GFSK_INDEX):
+                offset_hz=None, amplitude=1.0, lead=LEAD, index=bt.GFSK_INDEX, rise=0):
     lap = int(rng.integers(0, 1 << 24))
     uap = int(rng.integers(0, 256))
     lt_addr = int(rng.integers(1, 8))
@@ -97,7 +98,8 @@ def make_packet(rng, channel, kind, start, payload_bytes=None, guard_us=None,
     if offset_hz is None:
         offset_hz = float(rng.uniform(-30e3, 30e3))
     packet = Packet(channel, kind, start, lap, uap, lt_addr, payload_bytes, guard_us,
-                    offset_hz, float(rng.uniform(0, 2 * np.pi)), amplitude, lead=lead, index=index)
+                    offset_hz, float(rng.uniform(0, 2 * np.pi)), amplitude, lead=lead, index=index,
+                    rise=rise)
 
     flow, arqn, seqn = (int(b) for b in rng.integers(0, 2, 3))
     packet.access = bt.access_code(lap)
@@ -172,8 +174,9 @@ def waveform(packet):
     """Complex baseband of one packet, amplitude 1, from sample packet.first."""
     total = packet.end - packet.first
     gfsk_bits = packet.access + packet.header + ([] if packet.edr else packet.payload)
-    after = total - packet.lead - SYMBOL * len(gfsk_bits)
-    phase = gfsk_phase(gfsk_bits, packet.lead, after, packet.index)
+    before = packet.lead + packet.rise
+    after = total - before - SYMBOL * len(gfsk_bits)
+    phase = gfsk_phase(gfsk_bits, before, after, packet.index)
     signal = np.exp(1j * phase)
 
     if packet.edr:
@@ -195,10 +198,14 @@ def waveform(packet):
         dpsk = np.convolve(impulses, SRRC, mode="same")[origin:origin + total]
         signal[switch:] = dpsk[switch:]
 
-    # a lead shorter than the ramp takes the whole lead to ramp up
-    rise = min(RAMP, packet.lead)
+    # a lead shorter than the ramp takes the whole lead to ramp up; a packet
+    # with a rise of its own ramps its power linearly ahead of the lead
     envelope = np.ones(total)
-    envelope[:rise] = ramp(rise)
+    if packet.rise:
+        envelope[:packet.rise] = np.sqrt((np.arange(packet.rise) + 0.5) / packet.rise)
+    else:
+        rise = min(RAMP, packet.lead)
+        envelope[:rise] = ramp(rise)
     envelope[total - RAMP:] = ramp(RAMP)[::-1]
     t = np.arange(total) / SAMPLE_RATE
     carrier = np.exp(1j * (2 * np.pi * packet.offset_hz * t + packet.phase))

@@ -16,6 +16,12 @@ import lane
 # every fourth channel, in four windows that take the channel sets in turn.
 WINDOWS = 4
 THRESHOLD_PER_LSB = 1040 / 10      # carrier threshold against converter amplitude
+LENGTHS = {"DH1": range(20, 28), "POLL": [0], "NULL": [0], "2-DH1": range(40, 55), "3-DH1": range(68, 84, 3)}
+
+
+def level(rng, amplitude):
+    low, high = amplitude
+    return low if low == high else float(np.exp(rng.uniform(np.log(low), np.log(high))))
 
 
 def draw(options, seed):
@@ -30,19 +36,22 @@ def draw(options, seed):
         for channel in channels[:options.count // WINDOWS]:
             kind = str(rng.choice(kinds))
             lead = round(rng.uniform(*options.lead) * band.SYMBOL)
-            first = start + lead + int(rng.integers(0, 3 * band.SYMBOL))
-            length = int(rng.choice([2, 5, 8, 11, 14])) if kind == "3-DH1" else None
+            rise = round(float(rng.choice(options.rise)) * band.SYMBOL) if any(options.rise) else 0
+            first = start + rise + lead + int(rng.integers(0, 3 * band.SYMBOL))
+            length = int(rng.choice(LENGTHS[kind])) if options.long else (
+                int(rng.choice([2, 5, 8, 11, 14])) if kind == "3-DH1" else None)
             packet = band.make_packet(rng, channel, kind, first, payload_bytes=length,
                                       guard_us=float(rng.uniform(*options.guard)),
                                       offset_hz=float(rng.uniform(-options.offset, options.offset)),
-                                      lead=lead, index=float(rng.uniform(*options.index)))
+                                      lead=lead, index=float(rng.uniform(*options.index)), rise=rise,
+                                      amplitude=level(rng, options.amplitude))
             errors[channel] = float(rng.uniform(-options.ppm, options.ppm)) * 1e-6
             packets.append(packet)
             end = max(end, packet.end)
         start = end + 10 * band.SYMBOL
     samples = start + 10 * band.SYMBOL
 
-    signal = gen_cases.drifted_band(packets, samples, errors) * options.amplitude
+    signal = gen_cases.drifted_band(packets, samples, errors)
     signal += rng.normal(0, options.noise, samples) + 1j * rng.normal(0, options.noise, samples)
     i_samples, q_samples, _ = band.quantize(signal, 1.0)
     return packets, i_samples, q_samples
@@ -82,7 +91,7 @@ def run_seed(options, seed):
     packets, i_samples, q_samples = draw(options, seed)
     symbols = ch.corner_turn(ch.frames_exact(i_samples, q_samples, options.taps))
     config = lane.Config()
-    config.carrier_thr = round(THRESHOLD_PER_LSB * options.amplitude)
+    config.carrier_thr = options.threshold or round(THRESHOLD_PER_LSB * options.amplitude[0])
     config.max_sym = gen_cases.MAX_SYMBOLS
     rows = []
     for channel in sorted({p.channel for p in packets}):
@@ -115,10 +124,17 @@ def main():
     parser.add_argument("--ppm", type=float, default=0.0, help="largest symbol clock error")
     parser.add_argument("--lead", type=float, nargs=2, default=[0.5, 2.5], help="carrier lead, us")
     parser.add_argument("--guard", type=float, nargs=2, default=[bt.EDR_GUARD_MIN_US, bt.EDR_GUARD_MAX_US])
-    parser.add_argument("--amplitude", type=float, default=15.0, help="converter LSB per packet")
+    parser.add_argument("--amplitude", type=float, nargs="+", default=[15.0],
+                        help="converter LSB per packet, or a range drawn on a log scale")
+    parser.add_argument("--threshold", type=int, default=0, help="cfg_carrier_thr, else in proportion to the amplitude")
+    parser.add_argument("--rise", type=float, nargs="+", default=[0.0],
+                        help="power rise ahead of the lead, us, one drawn per packet; 0 ramps inside the lead")
+    parser.add_argument("--long", action="store_true", help="payloads near the longest of each kind")
     parser.add_argument("--noise", type=float, default=0.3, help="converter LSB rms")
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
+    if len(options.amplitude) == 1:
+        options.amplitude *= 2
 
     began = time.time()
     with Pool(options.jobs) as pool:
