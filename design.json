@@ -87,7 +87,7 @@
       "+test=apb +seed=1 +then=clean",
       "+test=apb +seed=2 +then=offset",
       "+test=resets +seed=1 +then=align",
-      "+test=resets +seed=2",
+      "+test=resets +seed=2 +then=onset +also=edrcode",
       "+test=resets +seed=3 +then=realign",
       "+test=agc +seed=1 +then=rawdrift",
       "+test=agc +seed=2 +then=slip"

@@ -1586,10 +1586,11 @@ behind lane 0.
        by mode, loss count, phase differences, the offset estimate's change
        over four samples
    * - 13
-     - products with the fraction, EDR change, half-symbol changes
+     - products with the fraction, EDR change and decision bias, half-symbol
+       changes
    * - 14
      - interpolated boundary and centre phases, slope products, DPSK code
-       and residual; read of state bits 95:64 presented
+       with its bias and residual; read of state bits 95:64 presented
    * - 15
      - decision change, frequency at boundary and centre, each also with the
        offset estimate; guard change, DPSK timing error
@@ -1714,7 +1715,10 @@ an EDR sync sequence does not steer it.
 
 **Acquisition step.** In search, on a symbol that counts for the loop, a
 vote is cast when ``|fb| > 2 |fc| + 32`` and cleared when
-``|fc| > |fb| + 8``. A second vote, or a single one with
+``|fc| > |fb| + 32``. Inside a run of equal bits fb and fc are about equal
+whatever the timing, so only a transition decided at the right centre
+clears a vote, and two voting transitions need not follow each other. A
+second vote, or a single one with
 ``|fb| > 4 |fc| + 64``, moves t by 256 (one sample, half a symbol) instead
 of the loop's step, at most once until the next low symbol, which the lock
 bit records. During the offset estimate (Frequency loop) only a symbol that
@@ -1727,8 +1731,10 @@ the header starts at the centre that found it.
 **EDR payload.** With r the residual of the DPSK decision (below) and s the
 sign of the decided change's sine (+1 for codes 1 to 3, -1 for 5 to 7, 0
 for 0 and 4), the error is ``e = E' s - E s'`` with ``E = clamp(r >> 4, -8,
-7)`` and the primed values those of the last symbol. t moves by
-``-clamp(2 e, -96, 96)`` on symbols that hold the carrier.
+7)`` and the primed values those of the last symbol. E is 0 at n = 73,
+whose change is taken from the guard's last centre and so still spans the
+switch's move. t moves by ``-clamp(2 e, -96, 96)`` on symbols that hold the
+carrier.
 
 **Switch to EDR.** The guard sums the residuals of sync changes 6 and 7
 (centre indices 70 and 71), each ``(c - 256 x) >> 3`` with c the change
@@ -1752,23 +1758,36 @@ F has 9 bits, signed (+-125 kHz), and saturates.
 - Offset estimate in search. The transitions only cancel the modulation once
   the decisions are right, and from about 40 kHz an offset alone decides the
   weak bits of the preamble. So from a low symbol on, F is taken from the
-  carrier itself: ``F = 4 (p - P)``, saturated to 9 bits, with p the phase
-  of the newest sample and P that of the sample four before it (two
-  symbols). Over the unmodulated carrier this is the offset, and over the
-  alternating preamble too, at any timing. The estimate needs the carrier
-  on this symbol, on the one before it with move 1, and no raise between
-  them; on a lowered pair p is the phase of ``s0``. It replaces F for the
-  symbol's own decision, timing error and vote, and the transitions do not
-  move F meanwhile. An estimate with ``|D| >= 768`` clears F and counts as
-  none. The estimates go on while the carrier is unmodulated and for two
+  carrier itself. The change ``d = p - P`` is taken with p the phase of the
+  newest sample and P that of the sample four before it (two symbols).
+  Over the unmodulated carrier ``4 d`` is the offset, and over the
+  alternating preamble too, at any timing, but not over a window that
+  holds the preamble's start, where it is off by up to a quarter of h
+  turns. An estimate is made when the carrier is on this symbol and on the
+  one before it with move 1, there is no raise between them, ``|d|`` is at
+  most 48 (94 kHz) and P's sample is at most one octave weaker than the
+  next sample read (its magnitude level, the leading one's place less one,
+  at most 15, is less than 2 below that of the next ``s1``). On a lowered
+  pair p is the phase of ``s0``. While the channel filter fills, its
+  output passes the prototype's negative outer lobes and can stand half a
+  turn from the carrier's phase, already above ``cfg_carrier_thr`` but far
+  weaker than the carrier, and those two limits keep such samples out.
+- An estimate that lies within 12 of the last one made (23 kHz) gives
+  ``F = 2 (d + d')``, the mean of the two. Otherwise it gives ``F = 4 d``
+  if it is the first since the low symbol or comes before the modulation
+  has moved the marker by more than two places, and F holds if not. The
+  result replaces F for the symbol's own decision, timing error and vote,
+  and the transitions do not move F meanwhile. An estimate with ``|D| >=
+  768`` clears F and counts as none.
+- The estimates go on while the carrier is unmodulated and for three
   symbols after the first one, with an estimate made before or on it,
-  whose ``|fb|`` or ``|fc|`` exceeds 40. The preamble and the first sync
-  bit alternate, so the last estimate lies within them whatever the
-  carrier's lead, and the sync word that follows is decided with the
-  offset removed. The alternating preamble turns the phase by as little as
-  3 to 12 LSB a half symbol, so a higher threshold can see the modulation
-  late and take the last estimates over the first sync bits (model run
-  M5).
+  whose ``|fb|`` or ``|fc|`` exceeds 40. Two estimates that agree, both
+  made after that symbol, end them at once. Estimates on the preamble's
+  start can agree with each other, but the next ones, over the
+  alternating bits, are exact and replace them. The preamble and the
+  first sync bit alternate for five bits, so the last estimates lie
+  within them whatever the carrier's lead, and the sync word is decided
+  with the offset removed (model run M7).
 - In guard F holds, so the header's estimate reaches the EDR payload.
 - EDR payload: F moves by one unit towards the residual r, on symbols that
   hold the carrier, from the first payload symbol on.
@@ -1805,9 +1824,49 @@ the sync sum. Otherwise it goes on as BR payload with every bit kept.
 
 **EDR payload.** The slot at n = 73 takes sync change 9 as the reference of
 the first payload symbol and adds no bits. From n = 74 on each symbol adds
-the 3-bit code of ``c = 8 (phase(y) - C) - F``, which is ``((c + 128) >>
-8) mod 8``, code bit 0 first, for both EDR rates; C is the phase of the
-last centre. The residual is ``r = c - 256 code`` modulo 2^11.
+the 3-bit code of ``c = 8 (phase(y) - C) - F``, code bit 0 first, for both
+EDR rates; C is the phase of the last centre. The code is the nearest one
+to c once the boundary between the two codes around c is moved by a bias:
+
+- ``k = (c >> 8) mod 8``, the code just below c;
+- ``b = ((A[m] W[k] + 4) >> 3) + B[m] s'``, with W = (3, 7, 7, 3, -3, -7,
+  -7, -3) the mean sine of codes k and k + 1 in eighths, s' the sign of the
+  last change (Timing loop) and A, B the tables below;
+- ``code = ((c - b + 128) >> 8) mod 8``.
+
+The linear interpolation at fraction m reads the centre's phase turned by
+the two neighbouring changes, so that the measured change is off by about
+``-2 a sin(c) + a sin(c') + a sin(c'')`` (c' the last change, c'' the next),
+with a largest at mid fraction; at the samples the prototype's
+pre-emphasis gives the same form with the opposite sign. The bias takes
+out the two known terms. It was fitted per TAPS on the model's clean
+draws 1 to 20 and checked on other draws (model run M7). The residual
+``r = c - 256 code`` modulo 2^11 is kept without the bias for both loops.
+
+.. list-table:: Decision bias, 1/8 LSB, by fraction m = 0 to 15
+   :header-rows: 1
+
+   * - TAPS
+     - table
+     - values
+   * - 4
+     - A
+     - 12, 3, -5, -14, -21, -27, -30, -34, -36, -33, -32, -27, -21, -14, -6, 3
+   * - 4
+     - B
+     - -6, -2, 2, 5, 8, 12, 13, 14, 14, 13, 12, 11, 7, 5, 2, -1
+   * - 5
+     - A
+     - 26, 19, 9, 1, -7, -12, -16, -19, -21, -20, -17, -13, -7, 1, 10, 18
+   * - 5
+     - B
+     - -12, -8, -4, 0, 3, 6, 7, 8, 9, 7, 7, 5, 2, -1, -4, -8
+   * - 6
+     - A
+     - 29, 22, 13, 5, -3, -9, -13, -16, -18, -16, -14, -9, -3, 4, 13, 22
+   * - 6
+     - B
+     - -13, -10, -5, -2, 1, 4, 5, 6, 7, 6, 5, 3, 0, -2, -4, -9
 
 **BR payload** adds the symbol's decision.
 
@@ -1881,14 +1940,14 @@ sample) in search, so that a zero field is the middle of the pair.
      - L >> 1
    * - 95:33
      - window, the last 63 decisions, bit 95 the newest; during the offset
-       estimate, bits 41:33 as below
+       estimate, bits 54:33 as below
 
 A low symbol leaves only a marker, a 1 in window bit 62 (state bit 95), and
 clears the rest of the window. While the carrier is unmodulated the marker
 stays there, and after that it moves down with the decisions, so the offset
-estimate runs while window bits 59:9 (state bits 92:42) are clear, and the
-carrier counts as unmodulated while bits 61:9 are. Until the marker has moved
-about 50 places no decision reaches bits 8:0, which meanwhile hold:
+estimate runs while window bits 58:22 (state bits 91:55) are clear, and the
+carrier counts as unmodulated while bits 61:22 are. Until the marker has
+moved about 40 places no decision reaches bits 21:0, which meanwhile hold:
 
 .. list-table:: Window bits 8:0 during the offset estimate
    :header-rows: 1
@@ -1901,7 +1960,15 @@ about 50 places no decision reaches bits 8:0, which meanwhile hold:
      - P can be used: the symbol that wrote it held the carrier with move 1
        and no raise
    * - 41
-     - an estimate has been made since the low symbol
+     - an estimate has been taken since the low symbol
+   * - 48:42
+     - d of the last estimate made, signed
+   * - 52:49
+     - magnitude level of the last ``s1``
+   * - 53
+     - the estimates have ended on two that agree
+   * - 54
+     - the last estimate was made after the first modulated symbol
 
 State bits 95:64 arrive three stages after bits 63:0 (Pipeline), so the lane
 forms the decision change, the timing error and fb and fc both with F and
@@ -2024,15 +2091,6 @@ Open points
 - Captures are held exact only while the neighbouring channels are quiet
   after the headers; with a neighbour on air at about the same power during
   the payload, captured bits can be wrong.
-- Every EDR code exact is not reached. In random draws of 6,320 isolated
-  EDR packets with no carrier offset (``model/draws.py``, draws 41 to 120,
-  model run M5) 4, 1 and 2 have a code wrong at TAPS 4, 5 and 6. Both
-  causes are in the symbol timing (model run M6). The switch to EDR leaves
-  about 0.1 sample rms (23 to 28/256) of the move, and a start outside the
-  range of centres at which every code is right costs the first payload
-  symbols. Once settled, the EDR timing loop is drawn towards the middle of
-  the slot, where the linear interpolation between the two samples is
-  worst, by up to about 30/256 at TAPS 4.
 
 Verification
 ------------

@@ -122,6 +122,8 @@ class Btrx:
         frames = ch.frames_exact(i_samples, q_samples, taps)
         first_pair = ch.first_valid_pair(taps)
         config = self.registers.lane_config(self.lanes) if self.lanes else None
+        if config is not None:
+            config.taps = taps
         raw_channel = self.registers.raw_channel()
         capture = capture_model.Capture()
         timebase = capture_model.TimeBase()

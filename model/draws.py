@@ -90,7 +90,7 @@ def captures(records):
 def run_seed(options, seed):
     packets, i_samples, q_samples = draw(options, seed)
     symbols = ch.corner_turn(ch.frames_exact(i_samples, q_samples, options.taps))
-    config = lane.Config()
+    config = lane.Config(taps=options.taps)
     config.carrier_thr = options.threshold or round(THRESHOLD_PER_LSB * options.amplitude[0])
     config.max_sym = gen_cases.MAX_SYMBOLS
     rows = []
@@ -113,7 +113,7 @@ def run_seed(options, seed):
     return rows
 
 
-def main():
+def parser():
     parser = argparse.ArgumentParser()
     parser.add_argument("--taps", type=int, default=ch.TAPS)
     parser.add_argument("--seeds", type=int, nargs=2, default=[1, 8])
@@ -132,7 +132,11 @@ def main():
     parser.add_argument("--long", action="store_true", help="payloads near the longest of each kind")
     parser.add_argument("--noise", type=float, default=0.3, help="converter LSB rms")
     parser.add_argument("--jobs", type=int, default=4)
-    options = parser.parse_args()
+    return parser
+
+
+def main():
+    options = parser().parse_args()
     if len(options.amplitude) == 1:
         options.amplitude *= 2
 

@@ -1,6 +1,8 @@
 import argparse
 from multiprocessing import Pool
 
+import numpy as np
+
 import channelizer as ch
 import draws
 import gen_cases
@@ -13,6 +15,8 @@ import lane
 # wrong code inside it comes from the settled loop.
 SWEEP = range(-256, 257, 16)
 SETTLED = range(30, 50)
+BIAS_FROM = 20                  # first payload symbol of the bias fit, the loop settled
+CODE_SINE = (0, 3, 4, 3, 0, -3, -4, -3)         # sine of each code, in quarters
 
 
 def centre(field, mode, align):
@@ -23,7 +27,7 @@ def centre(field, mode, align):
 def run_lane(stream, channel, first_pair, config, want, shift=None):
     """Switch centres, payload centres and wrong codes; with shift, the loop held after the switch."""
     state, align = 0, 0
-    switch, payload, wrong = None, [], []
+    switch, payload, wrong, residuals = None, [], [], []
     for pair in range(first_pair, len(stream) // 2):
         s0 = ch.pack_sample(stream[2 * pair - align])
         s1 = ch.pack_sample(stream[2 * pair + 1 - align])
@@ -50,23 +54,26 @@ def run_lane(stream, channel, first_pair, config, want, shift=None):
 
         # payload codes, as the lane decides them
         index = before.get("syms", 0) + 1
-        if mode == lane.MODE_EDR and index > lane.SYNC_LAST:
+        if mode == lane.MODE_EDR and index > lane.SYNC_LAST and not before["skip"]:
             symbol = index - lane.SYNC_LAST - 1
             if symbol >= len(want):
                 break
             time = lane.time_value(before["time"], mode)
-            phase = lane.cordic(lane.interpolate(s0, s1, max(0, min(15, time >> 4))))[0]
+            fraction = max(0, min(15, time >> 4))
+            phase = lane.cordic(lane.interpolate(s0, s1, fraction))[0]
             change = lane.phase_change(phase, before["centre"], before["freq"])
-            code = lane.dpsk_code(change)
+            code = lane.dpsk_decide(config.taps, fraction, change, before["sign"])
             payload.append(time - 256 * align)
+            residual = lane.signed(change - (want[symbol] << 8), 11)
+            residuals.append((symbol, fraction, residual))
             if code != want[symbol]:
-                wrong.append((symbol, code, want[symbol], lane.signed(change - (want[symbol] << 8), 11)))
+                wrong.append((symbol, code, want[symbol], residual))
         elif switch is not None and mode not in (lane.MODE_GUARD, lane.MODE_EDR):
             break
 
         state, granted = lane.grant(state, result.request, 1)
         align = result.align if granted is None else granted
-    return switch, payload, wrong
+    return switch, payload, wrong, residuals
 
 
 def windows(counts):
@@ -88,7 +95,7 @@ def windows(counts):
 def held_counts(stream, channel, first, config, want):
     counts = {}
     for shift in SWEEP:
-        moved, _, held_wrong = run_lane(stream, channel, first, config, want, shift)
+        moved, _, held_wrong, _ = run_lane(stream, channel, first, config, want, shift)
         counts[moved[1]] = len(held_wrong)
     return counts
 
@@ -96,8 +103,8 @@ def held_counts(stream, channel, first, config, want):
 def channel_streams(options, seed):
     packets, i_samples, q_samples = draws.draw(options, seed)
     symbols = ch.corner_turn(ch.frames_exact(i_samples, q_samples, options.taps))
-    config = lane.Config()
-    config.carrier_thr = round(draws.THRESHOLD_PER_LSB * options.amplitude)
+    config = lane.Config(taps=options.taps)
+    config.carrier_thr = round(draws.THRESHOLD_PER_LSB * options.amplitude[0])
     config.max_sym = gen_cases.MAX_SYMBOLS
     return packets, symbols, config, ch.first_valid_pair(options.taps)
 
@@ -111,7 +118,7 @@ def settled_offsets(options, seed):
         if packet.kind != "3-DH1" or len(want) < 32:
             continue
         stream = symbols[:, packet.channel].reshape(-1, 2)
-        switch, payload, _ = run_lane(stream, packet.channel, first, config, want)
+        switch, payload, _, _ = run_lane(stream, packet.channel, first, config, want)
         spans = windows(held_counts(stream, packet.channel, first, config, want))
         if switch is None or len(payload) < 32 or not spans:
             continue
@@ -121,12 +128,47 @@ def settled_offsets(options, seed):
     return rows
 
 
+def bias_rows(options, seed):
+    """(fraction, residual, sine of the change in quarters, sign of the last change) of settled payload symbols."""
+    packets, symbols, config, first = channel_streams(options, seed)
+
+    # fitted on the lane without a bias of its own
+    lane.BIAS_OWN[config.taps] = lane.BIAS_LAST[config.taps] = (0,) * 16
+
+    rows = []
+    for packet in packets:
+        if not packet.edr:
+            continue
+        want = packet.payload_codes
+        stream = symbols[:, packet.channel].reshape(-1, 2)
+        for symbol, fraction, residual in run_lane(stream, packet.channel, first, config, want)[3]:
+            if symbol >= BIAS_FROM:
+                rows.append((fraction, residual, CODE_SINE[want[symbol]], lane.code_sign(want[symbol - 1])))
+    return rows
+
+
+def fit_bias(rows):
+    """Least-squares decision bias by fraction: the residual on the change's sine and the last change's sign."""
+    rows = np.array(rows, dtype=float)
+    own, last, spread = [], [], []
+    for fraction in range(16):
+        chosen = rows[rows[:, 0] == fraction]
+        design = np.column_stack([chosen[:, 2] / 4, chosen[:, 3]])
+        weights = np.linalg.lstsq(design, chosen[:, 1], rcond=None)[0]
+        own.append(int(round(weights[0])))
+        last.append(int(round(weights[1])))
+        left = chosen[:, 1] - design @ np.array([own[-1], last[-1]])
+        spread.append((len(chosen), np.sqrt(np.mean(chosen[:, 1] ** 2)), np.sqrt(np.mean(left ** 2)),
+                       np.abs(chosen[:, 1]).max(), np.abs(left).max()))
+    return own, last, spread
+
+
 def packet_report(options, seed, channel):
     packets, symbols, config, first = channel_streams(options, seed)
     packet = next(p for p in packets if p.channel == channel)
     stream = symbols[:, channel].reshape(-1, 2)
     want = packet.payload_codes
-    switch, payload, wrong = run_lane(stream, channel, first, config, want)
+    switch, payload, wrong, _ = run_lane(stream, channel, first, config, want)
     lines = [f"seed {seed} channel {channel} {packet.kind}: guard {packet.guard_us:.2f} us,"
              f" {len(want)} payload symbols"]
     if switch is None:
@@ -153,12 +195,25 @@ def main():
     parser.add_argument("--seeds", type=int, nargs=2, default=[1, 8])
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--settled", action="store_true", help="settled centre against the held window, by fraction")
+    parser.add_argument("--bias", action="store_true", help="fit the EDR decision bias by fraction")
     options = parser.parse_args()
     for name, value in (("count", 80), ("kinds", "2-DH1,3-DH1"), ("offset", 0.0), ("index", [0.32, 0.32]),
-                        ("ppm", 0.0), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", 15.0),
-                        ("noise", 0.3)):
+                        ("ppm", 0.0), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", [15.0, 15.0]),
+                        ("noise", 0.3), ("rise", [0.0]), ("long", False), ("threshold", 0)):
         setattr(options, name, value)
     seeds = range(options.seeds[0], options.seeds[1] + 1)
+    if options.bias:
+        with Pool(options.jobs) as pool:
+            rows = [row for rows in pool.starmap(bias_rows, [(options, seed) for seed in seeds]) for row in rows]
+        own, last, spread = fit_bias(rows)
+        print(f"TAPS {options.taps}: {len(rows)} payload symbols from symbol {BIAS_FROM} in {len(seeds)} draws;"
+              " residual in 1/8 LSB, rms and largest, as sent and less the fitted bias")
+        for fraction, (count, rms, rms_left, worst, worst_left) in enumerate(spread):
+            print(f"  fraction {fraction:2d}: {count:5d} symbols, change {own[fraction]:+4d}, last {last[fraction]:+4d};"
+                  f" rms {rms:5.1f} to {rms_left:5.1f}, largest {worst:4.0f} to {worst_left:4.0f}")
+        print(f"    {options.taps}: {tuple(own)},")
+        print(f"    {options.taps}: {tuple(last)},")
+        return
     if options.settled:
         with Pool(options.jobs) as pool:
             rows = [row for rows in pool.starmap(settled_offsets, [(options, seed) for seed in seeds]) for row in rows]

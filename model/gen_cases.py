@@ -502,7 +502,7 @@ def spread(rng, low, high, count):
     return [float(value) for value in rng.permutation(np.linspace(low, high, count))]
 
 
-def isolated_case(rng, name, packets, errors=None):
+def isolated_case(rng, name, packets, errors=None, count=ISOLATED_WINDOWS):
     """Windows one after another, each as long as its longest packet and the start spread.
 
     Each window begins on a whole symbol, so a packet keeps its start modulo
@@ -510,11 +510,11 @@ def isolated_case(rng, name, packets, errors=None):
     """
     windows = {}
     for packet in packets:
-        windows.setdefault(packet.channel % ISOLATED_WINDOWS, []).append(packet)
+        windows.setdefault(packet.channel % count, []).append(packet)
     first = START
-    for window in range(ISOLATED_WINDOWS):
+    for window in range(count):
         members = windows[window]
-        lead = band.SYMBOL * -(-max(packet.lead for packet in members) // band.SYMBOL)
+        lead = band.SYMBOL * -(-max(packet.lead + packet.rise for packet in members) // band.SYMBOL)
         for packet in members:
             packet.start += first + lead
         first = band.SYMBOL * -(-(max(packet.end for packet in members) + WINDOW_GUARD) // band.SYMBOL)
@@ -586,6 +586,71 @@ def build_offset(rng):
     return isolated_case(rng, "offset", packets, clock)
 
 
+# Packets that switch on fast: the power rises linearly over 0.5 us (2 us for
+# every third packet) ahead of the carrier lead, at 8 to 30 LSB, and one packet
+# alone at 90 LSB, with the carrier threshold at its reset value. Ten windows
+# of every tenth channel keep the converter below full scale.
+ONSET_KINDS = ("DH1", "POLL", "2-DH1", "NULL", "3-DH1", "2-DH1")
+ONSET_WINDOWS = 10
+ONSET_PER_WINDOW = 4
+ONSET_THRESHOLD = 256
+ONSET_LOUD = 90.0
+
+
+def build_onset(rng):
+    channels = []
+    for window in range(ONSET_WINDOWS):
+        members = [int(c) for c in rng.permutation(range(window, bt.CHANNELS, ONSET_WINDOWS))]
+        channels += members[:1 if window == ONSET_WINDOWS - 1 else ONSET_PER_WINDOW]
+    count = len(channels)
+    offsets = spread(rng, -bt.CARRIER_TOLERANCE_HZ, bt.CARRIER_TOLERANCE_HZ, count)
+    indices = spread(rng, bt.GFSK_INDEX_MIN, bt.GFSK_INDEX_MAX, count)
+    errors = spread(rng, -bt.SYMBOL_CLOCK_TOLERANCE, bt.SYMBOL_CLOCK_TOLERANCE, count)
+    leads = spread(rng, band.SYMBOL / 2, 3 * band.SYMBOL, count)
+    levels = [float(v) for v in np.exp(spread(rng, np.log(8.0), np.log(30.0), count))]
+    packets = []
+    clock = {}
+    for number, channel in enumerate(channels):
+        kind = ONSET_KINDS[number % len(ONSET_KINDS)]
+        level = ONSET_LOUD if channel % ONSET_WINDOWS == ONSET_WINDOWS - 1 else levels[number]
+        offset = 0.0 if number % 5 == 0 else offsets[number]
+        rise = 2 * band.SYMBOL if number % 3 == 2 else band.SYMBOL // 2
+        start = int(rng.integers(0, ISOLATED_SPREAD * band.SYMBOL))
+        guard = int(rng.integers(380, 421)) / band.SYMBOL if kind.startswith(("2-", "3-")) else None
+        packets.append(band.make_packet(rng, channel, kind, start, payload_bytes=isolated_length(rng, kind, 12),
+                                        guard_us=guard, offset_hz=offset, lead=round(leads[number]),
+                                        index=indices[number], rise=rise, amplitude=level / ISOLATED_AMPLITUDE))
+        clock[channel] = errors[number]
+    case = isolated_case(rng, "onset", packets, clock, ONSET_WINDOWS)
+    case.notes["threshold"] = ONSET_THRESHOLD
+    return case
+
+
+# One window of model/draws.py's clean draw 110: 2 and 3 Mb/s packets on every
+# fourth channel with ideal carrier and clock, among them the 2-DH1 on channel
+# 73 whose second payload code the lane read one code off at TAPS 5 before its
+# decision took the linear interpolation's bias out.
+EDRCODE_DRAW = 110
+EDRCODE_WINDOW = 1
+
+
+def build_edrcode(rng):
+    import draws
+
+    options = draws.parser().parse_args([])
+    options.amplitude *= 2
+    packets, i_samples, q_samples = draws.draw(options, EDRCODE_DRAW)
+    members = [p for p in packets if p.channel % draws.WINDOWS == EDRCODE_WINDOW]
+    shift = band.SYMBOL * ((min(p.first for p in members) - START) // band.SYMBOL)
+    end = max(p.end for p in members) + 20 * band.SYMBOL
+    for packet in members:
+        packet.start -= shift
+    case = Case("edrcode", end - shift, members)
+    case.i, case.q = i_samples[shift:end], q_samples[shift:end]
+    case.notes["threshold"] = round(draws.THRESHOLD_PER_LSB * options.amplitude[0])
+    return case
+
+
 BUILDERS = {
     "workload": (build_workload, 101),
     "packets": (build_packets, 1130),
@@ -602,6 +667,8 @@ BUILDERS = {
     "rawdrift": (build_rawdrift, 1313),
     "clean": (build_clean, 1535),
     "offset": (build_offset, 1515),
+    "onset": (build_onset, 1602),
+    "edrcode": (build_edrcode, 0),
 }
 
 
@@ -638,6 +705,8 @@ def build(name):
     if segments is not None:
         case.i = np.concatenate([segments[0], segments[2]])
         case.q = np.concatenate([segments[1], segments[3]])
+        clipped = int(np.sum(np.abs(case.i) > 126) + np.sum(np.abs(case.q) > 126))
+    elif case.i is not None:
         clipped = int(np.sum(np.abs(case.i) > 126) + np.sum(np.abs(case.q) > 126))
     else:
         if signal is None:

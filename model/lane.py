@@ -1,4 +1,6 @@
+import re
 from dataclasses import dataclass, field as datafield
+from pathlib import Path
 
 import bluetooth as bt
 
@@ -67,18 +69,39 @@ FREQ_FRAC = 3                   # F in 1/8 phase LSB per symbol
 GFSK_SHIFT = 4
 FREQ_IMPLAUSIBLE = 96 << FREQ_FRAC      # |D| of 3 pi/4 or more clears F in search
 VOTE_MARGIN = 4 << FREQ_FRAC
-OPEN_SYMBOLS = 2                # symbols of the offset estimate after modulation begins
+OPEN_SYMBOLS = 3                # symbols of the offset estimate after modulation begins
+OPEN_NEAR = 2                   # of them, those whose estimate replaces F without a second that agrees
 OPEN_MODULATION = 5 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is modulated
+OPEN_LIMIT = 48                 # |p - P| above it, phase LSB: no estimate (the channel filter's onset)
+OPEN_AGREE = 12                 # |p - P| of two estimates in a row within it, phase LSB: F moves
+OPEN_RISE = 2                   # P's magnitude this many octaves below the next one: no estimate
+SCRATCH = 22                    # window bits that hold the estimate's fields
 SEARCH_GAIN = 1                 # T -= e >> gain, T in 1/256 sample, e in 1/8 LSB per sample
 TRACK_GAIN = 3
 EDR_GAIN = 1
 SYNC_SCALE = 3                  # T -= sum * SYNC_SCALE at the switch to EDR
 VOTE_RATIO = 2
-CLEAR_SHIFT = 2
 STRONG_RATIO = 4
 STRONG_MARGIN = 8 << FREQ_FRAC
 HYSTERESIS = 32
 STEP_LIMIT = 96                 # largest timing step of one symbol, 1/256 sample
+
+# EDR DECISION BIAS, 1/8 LSB by fraction m, per TAPS
+# The linear interpolation and the prototype turn each EDR change by an amount
+# that follows the sine of the change and the sign of the change before it.
+# The decision moves its boundaries by that amount, and the residual that the
+# loops take keeps it.
+BIAS_OWN = {
+    4: (12, 3, -5, -14, -21, -27, -30, -34, -36, -33, -32, -27, -21, -14, -6, 3),
+    5: (26, 19, 9, 1, -7, -12, -16, -19, -21, -20, -17, -13, -7, 1, 10, 18),
+    6: (29, 22, 13, 5, -3, -9, -13, -16, -18, -16, -14, -9, -3, 4, 13, 22),
+}
+BIAS_LAST = {
+    4: (-6, -2, 2, 5, 8, 12, 13, 14, 14, 13, 12, 11, 7, 5, 2, -1),
+    5: (-12, -8, -4, 0, 3, 6, 7, 8, 9, 7, 7, 5, 2, -1, -4, -8),
+    6: (-13, -10, -5, -2, 1, 4, 5, 6, 7, 6, 5, 3, 0, -2, -4, -9),
+}
+BOUNDARY_SINE = (3, 7, 7, 3, -3, -7, -7, -3)    # mean sine of codes k and k + 1, 1/8
 
 # CORDIC
 CORDIC_ANGLE_BITS = 12
@@ -200,6 +223,13 @@ def code_sign(code):
     return 0 if code in (0, 4) else (1 if code < 4 else -1)
 
 
+def dpsk_decide(taps, fraction, change, last_sign):
+    """DPSK code, the boundary between the two nearest codes moved by the mean of their bias."""
+    lower = (change >> 8) & 7
+    shift = ((BIAS_OWN[taps][fraction] * BOUNDARY_SINE[lower] + 4) >> 3) + BIAS_LAST[taps][fraction] * last_sign
+    return dpsk_code(change - shift)
+
+
 # CONFIGURATION AND RECORDS
 @dataclass
 class Config:
@@ -210,6 +240,7 @@ class Config:
     loss_len: int = 2
     max_sym: int = 4095
     edr_thr: int = 9
+    taps: int = 5               # the filter bank's TAPS, which picks the decision bias
 
 
 @dataclass
@@ -366,15 +397,31 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     # In the first symbols after a low one the window's oldest bits hold the phase of the
     # sample four before the newest, and F is taken from the change over those four samples.
     # The marker bit stays at the newest place until the carrier is modulated.
-    opening = mode == MODE_SEARCH and bits_of(window_in, 9, 53) == 0
-    fast = mode == MODE_SEARCH and bits_of(window_in, 9, 53 - OPEN_SYMBOLS) == 0
+    opening = mode == MODE_SEARCH and bits_of(window_in, SCRATCH, 62 - SCRATCH) == 0
+    fast = mode == MODE_SEARCH and bits_of(window_in, SCRATCH, 62 - SCRATCH - OPEN_SYMBOLS) == 0
+    near = mode == MODE_SEARCH and bits_of(window_in, SCRATCH, 62 - SCRATCH - OPEN_NEAR) == 0
     had_estimate = bits_of(window_in, 8, 1)
+    last_change = signed(bits_of(window_in, 9, 7), 7)
+    closed = bits_of(window_in, 20, 1)
+    last_after = bits_of(window_in, 21, 1)      # the last estimate came after the first modulated symbol
+    agreed = 0
     estimated = 0
+    made = 0
+    change_out = last_change
     if fast and carrier and bits_of(window_in, 7, 1) and v["move"] in (MOVE_NONE, MOVE_LOWERED):
         newest = phase1 if v["move"] == MOVE_NONE else phase0
         earlier = bits_of(window_in, 0, 7) << 1
-        freq = clamp(signed(newest - earlier, PHASE_BITS) << 2, 9)
-        estimated = 1
+        change = signed(newest - earlier, PHASE_BITS)
+        made = int(abs(change) <= OPEN_LIMIT)
+        if made and not closed and had_estimate and abs(change - last_change) <= OPEN_AGREE:
+            freq = (change + last_change) << 1
+            estimated = 1
+            agreed = 1
+        elif made and not closed and (near or not had_estimate):
+            freq = change << 2
+            estimated = 1
+        if made:
+            change_out = change
     modulated = 0
 
     if not edr:
@@ -406,7 +453,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         plausible = abs(decision_change) < FREQ_IMPLAUSIBLE
         if opening and plausible and (had_estimate or estimated) and max(abs(at_boundary), abs(at_centre)) > OPEN_MODULATION:
             modulated = 1
-        if mode == MODE_SEARCH and valid and (estimated or not fast):
+        if mode == MODE_SEARCH and valid and (made or not fast):
             if abs(at_boundary) > VOTE_RATIO * abs(at_centre) + VOTE_MARGIN:
                 strong = abs(at_boundary) > STRONG_RATIO * abs(at_centre) + STRONG_MARGIN
                 if (vote or strong) and not lock:
@@ -416,7 +463,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
                     STATS.steps += 1
                 else:
                     vote = 1
-            elif abs(at_centre) > abs(at_boundary) + (VOTE_MARGIN >> CLEAR_SHIFT):
+            elif abs(at_centre) > abs(at_boundary) + VOTE_MARGIN:
                 vote = 0
 
         # frequency loop on GFSK transitions
@@ -441,11 +488,13 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     else:
         # EDR phase change on the interpolated centre
         change = phase_change(phase0, v["centre"], freq)
-        code = dpsk_code(change)
+        code = dpsk_decide(cfg.taps, fraction, change, v["sign"])
         if index == SYNC_LAST:
             code = _sync_expect(SYNC_LAST)
         residual = signed(change - (code << 8), 11)
-        error = clamp(residual >> 4, 4)
+        # The tenth sync change still spans the switch's move, so its residual is kept out of the
+        # timing error to avoid a kick on the first payload symbol.
+        error = 0 if index == SYNC_LAST else clamp(residual >> 4, 4)
         sign = code_sign(code)
         if carrier and mode == MODE_EDR:
             timing = v["error"] * sign - error * v["sign"]
@@ -523,8 +572,17 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     if fast and next_mode == MODE_SEARCH and not low:
         if opening and not modulated:
             window = 1 << 62
-        following = carrier and v["move"] == MOVE_NONE and not raised
-        window = (window & ~0x1FF) | (late >> 1) | (int(following) << 7) | ((had_estimate | estimated) << 8)
+        # the channel filter's onset: P's sample far weaker than the next one
+        level = min(15, max(0, magnitude1.bit_length() - 2))
+        rising = level >= bits_of(window_in, 16, 4) + OPEN_RISE
+        following = carrier and v["move"] == MOVE_NONE and not raised and not rising
+        window = (window & ~((1 << SCRATCH) - 1)) | (late >> 1) | (int(following) << 7) | ((had_estimate | estimated) << 8)
+        # Two estimates that agree, both made after the first modulated symbol, end them. One
+        # made on that symbol can straddle the preamble's start, and so can its successor.
+        after = int(not opening)
+        closed |= agreed and after and last_after
+        last_after = after if made else last_after
+        window |= ((change_out & 0x7F) << 9) | (level << 16) | (closed << 20) | (last_after << 21)
 
     # request
     if next_mode != MODE_SEARCH:
@@ -598,6 +656,28 @@ def check():
         window = int(format(sync, "064b")[::-1], 2)
         if not is_sync(window) or is_sync(window ^ 1):
             failures.append(f"LAP {lap:06X}: sync check")
+    failures += check_rtl_bias(RTL_UPDATE)
+    return failures
+
+
+# The RTL holds the bias tables as one 128-bit constant per table and TAPS, entry m in bits
+# 8m+7:8m.
+RTL_UPDATE = Path(__file__).resolve().parent.parent / "rtl" / "lane_update.sv"
+BIAS_CHECKS = 6
+
+
+def check_rtl_bias(path):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        return [f"{path.name}: {error.strerror}"]
+    failures = []
+    for name, table in (("OWN", BIAS_OWN), ("LAST", BIAS_LAST)):
+        for taps, values in table.items():
+            found = re.search(rf"localparam logic \[127:0\] BIAS_{name}_{taps} = 128'h([0-9a-f]{{32}});", text)
+            wanted = "".join(f"{value & 0xFF:02x}" for value in reversed(values))
+            if found is None or found.group(1) != wanted:
+                failures.append(f"{path.name}: BIAS_{name}_{taps} differs from the model's table")
     return failures
 
 
@@ -607,5 +687,5 @@ if __name__ == "__main__":
     errors = check()
     for line in errors:
         print(line)
-    print(f"{len(LAYOUTS) + len(bt.SAMPLE_SYNC_WORDS) - len(errors)} passed, {len(errors)} failed")
+    print(f"{len(LAYOUTS) + len(bt.SAMPLE_SYNC_WORDS) + BIAS_CHECKS - len(errors)} passed, {len(errors)} failed")
     sys.exit(1 if errors else 0)

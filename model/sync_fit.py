@@ -60,8 +60,8 @@ def packet_row(stream, channel, first_pair, config):
 def run_seed(options, seed):
     packets, i_samples, q_samples = draws.draw(options, seed)
     symbols = ch.corner_turn(ch.frames_exact(i_samples, q_samples, options.taps))
-    config = lane.Config()
-    config.carrier_thr = round(draws.THRESHOLD_PER_LSB * options.amplitude)
+    config = lane.Config(taps=options.taps)
+    config.carrier_thr = round(draws.THRESHOLD_PER_LSB * options.amplitude[0])
     config.max_sym = gen_cases.MAX_SYMBOLS
     rows = []
     for packet in packets:
@@ -91,8 +91,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
     for name, value in (("count", 80), ("kinds", "2-DH1,3-DH1"), ("offset", 0.0), ("index", [0.32, 0.32]),
-                        ("ppm", 0.0), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", 15.0),
-                        ("noise", 0.3)):
+                        ("ppm", 0.0), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", [15.0, 15.0]),
+                        ("noise", 0.3), ("rise", [0.0]), ("long", False), ("threshold", 0)):
         setattr(options, name, value)
     with Pool(options.jobs) as pool:
         rows = [row for rows in pool.starmap(run_seed, [(options, seed) for seed in

@@ -254,7 +254,8 @@ module btrx #(
   logic        sync1_found;
 
   lane #(
-    .LANE_ID (0)
+    .LANE_ID (0),
+    .TAPS    (TAPS)
   ) u_lane_0 (
     .clk             (clk),
     .rst_n           (rst_sync_n),
@@ -294,7 +295,8 @@ module btrx #(
   );
 
   lane #(
-    .LANE_ID (1)
+    .LANE_ID (1),
+    .TAPS    (TAPS)
   ) u_lane_1 (
     .clk             (clk),
     .rst_n           (rst_sync_n),

@@ -1,6 +1,7 @@
 // Demodulator lane: one channel symbol every other cycle, state written back LANE_WB cycles later.
 module lane #(
-  parameter int LANE_ID = 0
+  parameter int LANE_ID = 0,
+  parameter int TAPS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -160,28 +161,34 @@ module lane #(
 
   logic [7:0] cordic_phase;
   logic       cordic_low;
+  logic [3:0] cordic_level;
 
   lane_cordic u_cordic (
     .clk       (clk),
     .sample    (sample),
     .threshold (cfg_carrier_thr),
     .phase     (cordic_phase),
-    .low       (cordic_low)
+    .low       (cordic_low),
+    .level     (cordic_level)
   );
 
   logic [7:0] phase1;
   logic       low1;
   logic [7:0] phase1_hold;
   logic       low1_hold;
+  logic [3:0] level1;
+  logic [3:0] level1_hold;
 
   always_ff @(posedge clk) begin
     if (stage[9]) begin
       phase1 <= cordic_phase;
       low1 <= cordic_low;
+      level1 <= cordic_level;
     end
     if (stage[10]) begin
       phase1_hold <= phase1;
       low1_hold <= low1;
+      level1_hold <= level1;
     end
   end
 
@@ -246,7 +253,9 @@ module lane #(
   logic [6:0]  wb_slot;
   logic        rq_idle;
 
-  lane_update u_update (
+  lane_update #(
+    .TAPS (TAPS)
+  ) u_update (
     .clk           (clk),
     .stage         (stage[18:12]),
     .state         ({state_mid, state_pipe[5]}),
@@ -260,6 +269,7 @@ module lane #(
     .phase1        (phase1_hold),
     .low0          (cordic_low),
     .low1          (low1_hold),
+    .level1        (level1_hold),
     .cfg_edr_en    (cfg_edr_en),
     .cfg_loss_len  (cfg_loss_len),
     .cfg_max_sym   (cfg_max_sym),

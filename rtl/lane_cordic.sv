@@ -4,7 +4,8 @@ module lane_cordic (
   input  logic [31:0] sample,
   input  logic [15:0] threshold,
   output logic [7:0]  phase,       // 256 = 2 pi, valid eight cycles after the sample
-  output logic        low          // magnitude below the threshold
+  output logic        low,         // magnitude below the threshold
+  output logic [3:0]  level        // leading one of the magnitude less one, 0 to 15
 );
 
   localparam logic [11:0] ATAN [0:8] = '{12'd512, 12'd302, 12'd160, 12'd81, 12'd41,
@@ -198,9 +199,23 @@ module lane_cordic (
   assign unused_round = {round_up[3:0], round_down[3:0]};
   assign unused_below = below[16:0];
 
+  // MAGNITUDE LEVEL
+
+  logic [4:0]  leading;     // position of the leading one, 0 for a magnitude below 2
+
+  always_comb begin
+    leading = 5'd0;
+    for (int k = 1; k < 18; k++) begin
+      if (magnitude[k]) begin
+        leading = 5'(k);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     phase <= y[8][WIDTH-1] ? round_down[11:4] : round_up[11:4];
     low <= below[17];
+    level <= (leading > 5'd16) ? 4'd15 : ((leading == 5'd0) ? 4'd0 : 4'(leading - 5'd1));
   end
 
 endmodule

@@ -1,5 +1,7 @@
 // Per-symbol update of one channel's state over seven stages: loops, modes, alignment and request.
-module lane_update (
+module lane_update #(
+  parameter int TAPS = 5
+) (
   input  logic        clk,
   input  logic [7:1]  stage,       // stage[k] loads the registers after stage k
   input  logic [63:0] state,       // bits 63:0, in stage 1
@@ -13,6 +15,7 @@ module lane_update (
   input  logic [7:0]  phase1,
   input  logic        low0,
   input  logic        low1,
+  input  logic [3:0]  level1,      // magnitude level of s1
   input  logic        cfg_edr_en,
   input  logic [1:0]  cfg_loss_len,
   input  logic [11:0] cfg_max_sym,
@@ -57,6 +60,17 @@ module lane_update (
   localparam logic [12:0] SYNC_DECIDE = 13'd72;
   localparam logic [12:0] SYNC_LAST = 13'd73;
   localparam logic [9:0]  SYNC_MINUS = 10'b0001101010;  // sync changes of -3 pi/4, change 0 in bit 0
+
+  // EDR decision bias by fraction, 1/8 LSB, entry m in bits 8m+7:8m (model/lane.py, BIAS_OWN
+  // and BIAS_LAST, which checks these lines)
+  localparam logic [127:0] BIAS_OWN_4 = 128'h03faf2ebe5e0dfdcdee2e5ebf2fb030c;
+  localparam logic [127:0] BIAS_OWN_5 = 128'h120a01f9f3efecebedf0f4f90109131a;
+  localparam logic [127:0] BIAS_OWN_6 = 128'h160d04fdf7f2f0eef0f3f7fd050d161d;
+  localparam logic [127:0] BIAS_LAST_4 = 128'hff0205070b0c0d0e0e0d0c080502fefa;
+  localparam logic [127:0] BIAS_LAST_5 = 128'hf8fcff02050707090807060300fcf8f4;
+  localparam logic [127:0] BIAS_LAST_6 = 128'hf7fcfe000305060706050401fefbf6f3;
+  localparam logic [127:0] BIAS_OWN = (TAPS == 4) ? BIAS_OWN_4 : ((TAPS == 6) ? BIAS_OWN_6 : BIAS_OWN_5);
+  localparam logic [127:0] BIAS_LAST = (TAPS == 4) ? BIAS_LAST_4 : ((TAPS == 6) ? BIAS_LAST_6 : BIAS_LAST_5);
 
   // FIELDS BY MODE
 
@@ -237,15 +251,15 @@ module lane_update (
   assign diff_pair = signed'(phase1 - phase0);
   assign diff_centre = signed'(phase0 - centre);
 
-  // In the first search symbols after a low one, window bits 8:0 (state bits 41:33) hold the
-  // phase of the sample four before the newest, whether it can be used, and whether an
-  // estimate was made. Bits 95:64 of the marker's region arrive in stage 5, which confirms it.
-  logic        opening_low;     // window bits 30:9 clear
+  // In the first search symbols after a low one, window bits 21:0 (state bits 54:33) hold the
+  // offset estimate's fields (plan, State layout). Bits 95:64 of the marker's region arrive
+  // in stage 5, which confirms it.
+  logic        opening_low;     // window bits 30:22 clear
   logic        estimate_ready;
   logic [7:0]  newest;
   logic signed [7:0] diff_open;  // change over four samples
 
-  assign opening_low = (mode == SEARCH) && (state[63:42] == 22'd0);
+  assign opening_low = (mode == SEARCH) && (state[63:55] == 9'd0);
   assign estimate_ready = opening_low && carrier && state[40] && ((move == MOVE_NONE) || (move == MOVE_LOWERED));
   assign newest = (move == MOVE_LOWERED) ? phase0 : phase1;
   assign diff_open = signed'(newest - {state[39:33], 1'b0});
@@ -280,12 +294,14 @@ module lane_update (
   logic        s1_opening_low;
   logic        s1_estimate_ready;
   logic signed [7:0] s1_diff_open;
+  logic [3:0]  s1_level1;
 
   always_ff @(posedge clk) begin
     if (stage[1]) begin
       s1_opening_low <= opening_low;
       s1_estimate_ready <= estimate_ready;
       s1_diff_open <= diff_open;
+      s1_level1 <= level1;
       s1_state <= state;
       s1_fresh <= fresh;
       s1_blank <= blank;
@@ -333,21 +349,55 @@ module lane_update (
   assign slope = 12'(behind) - 12'(ahead);
   assign edr_change = 11'({s1_diff_centre, 3'b000}) - 11'(s1_freq);
 
+  // offset estimate: the mean of two that agree, else this one alone
+  logic signed [6:0]  open_last;     // change of the last estimate made
+  logic signed [8:0]  open_gap;
+  logic signed [7:0]  open_sum;
+  logic        open_made;
+  logic        open_agree;
+  logic        open_first;
   logic signed [8:0]  open_freq;
 
-  always_comb begin
-    if (s1_diff_open > 8'sd63) begin
-      open_freq = 9'sd255;
-    end else if (s1_diff_open < -8'sd64) begin
-      open_freq = -9'sd256;
-    end else begin
-      open_freq = {s1_diff_open[6:0], 2'b00};
-    end
-  end
+  assign open_last = signed'(s1_state[48:42]);
+  assign open_gap = 9'(s1_diff_open) - 9'(open_last);
+  assign open_sum = s1_diff_open + 8'(open_last);
+  assign open_made = s1_estimate_ready && (s1_diff_open <= 8'sd48) && (s1_diff_open >= -8'sd48);
+  assign open_first = !s1_state[41];
+  assign open_agree = !open_first && (open_gap <= 9'sd12) && (open_gap >= -9'sd12);
+  assign open_freq = open_agree ? {open_sum, 1'b0} : {s1_diff_open[6:0], 2'b00};
+
+  // EDR decision bias for each boundary sine (3, 7, -3 and -7 eighths): the own change's
+  // term rounded, plus the last change's
+  logic signed [7:0]  bias_own;
+  logic signed [6:0]  bias_last;
+  logic signed [6:0]  bias_sign;
+  logic signed [10:0] own_3;
+  logic signed [10:0] own_7;
+  logic signed [6:0]  bias_plus3;
+  logic signed [6:0]  bias_plus7;
+  logic signed [6:0]  bias_minus3;
+  logic signed [6:0]  bias_minus7;
+
+  assign bias_own = signed'(BIAS_OWN[8 * s1_fraction +: 8]);
+  assign bias_last = signed'(BIAS_LAST[8 * s1_fraction +: 7]);
+  assign bias_sign = s1_state[34] ? -bias_last : (s1_state[33] ? bias_last : 7'sd0);
+  assign own_3 = 11'(bias_own) * 11'sd3;
+  assign own_7 = 11'(bias_own) * 11'sd7;
+  assign bias_plus3 = 7'((own_3 + 11'sd4) >>> 3) + bias_sign;
+  assign bias_plus7 = 7'((own_7 + 11'sd4) >>> 3) + bias_sign;
+  assign bias_minus3 = 7'((11'sd4 - own_3) >>> 3) + bias_sign;
+  assign bias_minus7 = 7'((11'sd4 - own_7) >>> 3) + bias_sign;
 
   logic signed [13:0] s2_boundary_step;
   logic signed [12:0] s2_centre_step;
+  logic signed [6:0]  s2_bias_plus3;
+  logic signed [6:0]  s2_bias_plus7;
+  logic signed [6:0]  s2_bias_minus3;
+  logic signed [6:0]  s2_bias_minus7;
   logic signed [8:0]  s2_open_freq;
+  logic        s2_open_made;
+  logic        s2_open_agree;
+  logic        s2_open_alone;
   logic signed [10:0] s2_before;
   logic signed [11:0] s2_slope;
   logic signed [10:0] s2_edr_change;
@@ -356,10 +406,17 @@ module lane_update (
     if (stage[2]) begin
       s2_boundary_step <= boundary_step;
       s2_centre_step <= centre_step;
+      s2_bias_plus3 <= bias_plus3;
+      s2_bias_plus7 <= bias_plus7;
+      s2_bias_minus3 <= bias_minus3;
+      s2_bias_minus7 <= bias_minus7;
       s2_before <= ahead;
       s2_slope <= slope;
       s2_edr_change <= edr_change;
       s2_open_freq <= open_freq;
+      s2_open_made <= open_made;
+      s2_open_agree <= open_made && !s1_state[53] && open_agree;
+      s2_open_alone <= open_made && !s1_state[53] && !open_agree;
     end
   end
 
@@ -385,12 +442,29 @@ module lane_update (
   assign centre_phase = s1_phase0 + 8'(13'(s2_centre_step + 13'sd8) >>> 4);
   assign slope_early = 17'(s2_slope) * (17'(signed'({1'b0, s1_fraction})) - 17'sd8);
 
-  // the tenth sync change is decided as the expected +3 pi/4
-  assign code = (s1_index == SYNC_LAST) ? 3'd3 : 3'(11'(s2_edr_change + 11'sd128) >>> 8);
-  assign residual = s2_edr_change - 11'({code, 8'd0});
+  // The boundary between the two codes nearest the change moves by the bias of their mean
+  // sine. The tenth sync change is decided as the expected +3 pi/4.
+  logic signed [6:0]  bias;
+  logic signed [10:0] biased_change;
 
   always_comb begin
-    if ((residual >>> 4) > 11'sd7) begin
+    case (s2_edr_change[10:8])
+      3'd0, 3'd3: bias = s2_bias_plus3;
+      3'd1, 3'd2: bias = s2_bias_plus7;
+      3'd4, 3'd7: bias = s2_bias_minus3;
+      default:    bias = s2_bias_minus7;
+    endcase
+  end
+
+  assign biased_change = s2_edr_change - 11'(bias);
+  assign code = (s1_index == SYNC_LAST) ? 3'd3 : 3'(11'(biased_change + 11'sd128) >>> 8);
+  assign residual = s2_edr_change - 11'({code, 8'd0});
+
+  // the tenth sync change still spans the switch's move, so it gives no timing error
+  always_comb begin
+    if (s1_index == SYNC_LAST) begin
+      error_now = 4'sd0;
+    end else if ((residual >>> 4) > 11'sd7) begin
       error_now = 4'sd7;
     end else if ((residual >>> 4) < -11'sd8) begin
       error_now = -4'sd8;
@@ -436,15 +510,23 @@ module lane_update (
   logic signed [1:0]  s3_sign_now;
   logic [6:0]  s3_late;          // L >> 1, for the window's scratch bits
   logic        s3_opening_low;
-  logic        s3_estimate_ready;
   logic signed [8:0]  s3_open_freq;
+  logic        s3_open_made;
+  logic        s3_open_agree;
+  logic        s3_open_alone;
+  logic [6:0]  s3_diff_open;
+  logic [3:0]  s3_level1;
 
   always_ff @(posedge clk) begin
     if (stage[3]) begin
       s3_late <= s1_late[7:1];
       s3_opening_low <= s1_opening_low;
-      s3_estimate_ready <= s1_estimate_ready;
       s3_open_freq <= s2_open_freq;
+      s3_open_made <= s2_open_made;
+      s3_open_agree <= s2_open_agree;
+      s3_open_alone <= s2_open_alone;
+      s3_diff_open <= s1_diff_open[6:0];
+      s3_level1 <= s1_level1;
       s3_state <= s1_state;
       s3_fresh <= s1_fresh;
       s3_blank <= s1_blank;
@@ -648,7 +730,7 @@ module lane_update (
         end else begin
           out.vote = 1'b1;
         end
-      end else if (magnitude_centre > magnitude_boundary + 14'sd8) begin
+      end else if (magnitude_centre > magnitude_boundary + 14'sd32) begin
         out.vote = 1'b0;
       end
     end
@@ -689,9 +771,12 @@ module lane_update (
     end
   end
 
-  // the marker's region: held at the newest place (opening), or moved by at most two (fast)
+  // the marker's region: held at the newest place (opening), or moved by at most two (near)
+  // or three (fast)
   logic        opening;
+  logic        near;
   logic        fast;
+  logic        made;
   logic        estimated;
   logic        had_estimate;
   logic        transition;
@@ -701,9 +786,11 @@ module lane_update (
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign opening = s3_opening_low && (high[30:0] == 31'd0);
-  assign fast = s3_opening_low && (high[28:0] == 29'd0);
-  assign estimated = fast && s3_estimate_ready;
+  assign fast = s3_opening_low && (high[27:0] == 28'd0);
+  assign near = s3_opening_low && (high[28:0] == 29'd0);
   assign had_estimate = s3_state[41];
+  assign made = fast && s3_open_made;
+  assign estimated = fast && (s3_open_agree || (s3_open_alone && (near || !had_estimate)));
   assign chosen = estimated ? with_estimate : with_freq;
   assign transition = valid && (s3_mode != GUARD) && (s3_mode != END_BR) && (with_freq.decision != s3_last);
   assign modulated = opening && (estimated ? (with_estimate.plausible && with_estimate.loud)
@@ -728,7 +815,7 @@ module lane_update (
     bits = 3'd0;
     if (!s3_edr) begin
       // during the offset estimate only a symbol that makes one counts for the vote
-      if (estimated || !fast) begin
+      if (made || !fast) begin
         step = chosen.step;
         vote_next = chosen.vote;
         lock_next = chosen.lock;
@@ -812,6 +899,10 @@ module lane_update (
   logic        s5_fast;
   logic        s5_modulated;
   logic        s5_estimate_made;
+  logic        s5_made;
+  logic        s5_agreed;
+  logic [6:0]  s5_diff_open;
+  logic [3:0]  s5_level1;
   logic [1:0]  s5_move;
   logic [6:0]  s5_late;
 
@@ -821,6 +912,10 @@ module lane_update (
       s5_fast <= fast;
       s5_modulated <= modulated;
       s5_estimate_made <= had_estimate || (estimated && with_estimate.plausible);
+      s5_made <= made;
+      s5_agreed <= fast && s3_open_agree;
+      s5_diff_open <= s3_diff_open;
+      s5_level1 <= s3_level1;
       s5_move <= s3_move;
       s5_late <= s3_late;
       s5_state <= {high, s3_state};
@@ -1074,18 +1169,34 @@ module lane_update (
   // A low symbol leaves only the marker in the window. While the carrier is unmodulated the
   // marker stays at the newest place; after that it moves with the decisions.
   logic [62:0] window_shifted;
-  logic [53:0] window_top;        // window bits 62:9
+  logic [40:0] window_top;        // window bits 62:22
+  logic        rising;
   logic        following;
+  logic        after;             // the modulation began before this symbol
+  logic        closed;
+  logic        last_after;
+  logic [6:0]  last_change;
 
   assign window_shifted = {s5_bits[0], s5_state[95:34]};
-  assign window_top = (s5_opening && !s5_modulated) ? {1'b1, 53'd0} : window_shifted[62:9];
-  assign following = s5_carrier && (s5_move == MOVE_NONE) && !raised;
+  assign window_top = (s5_opening && !s5_modulated) ? {1'b1, 40'd0} : window_shifted[62:22];
+
+  // The channel filter's onset: a sample far weaker than the one two symbols later gives no
+  // estimate, since its phase can stand half a turn from the carrier's.
+  assign rising = {1'b0, s5_level1} >= {1'b0, s5_state[52:49]} + 5'd2;
+  assign following = s5_carrier && (s5_move == MOVE_NONE) && !raised && !rising;
+
+  // Two estimates that agree, both made after the first modulated symbol, end the estimate.
+  // One made on that symbol can straddle the preamble's start, and so can the next.
+  assign after = !s5_opening;
+  assign closed = s5_state[53] || (s5_agreed && after && s5_state[54]);
+  assign last_after = s5_made ? after : s5_state[54];
+  assign last_change = s5_made ? s5_diff_open : s5_state[48:42];
 
   always_comb begin
     if (search_reset) begin
       window_next = {1'b1, 62'd0};
     end else if (s5_fast) begin
-      window_next = {window_top, s5_estimate_made, following, s5_late};
+      window_next = {window_top, last_after, closed, s5_level1, last_change, s5_estimate_made, following, s5_late};
     end else begin
       window_next = window_shifted;
     end

@@ -2978,6 +2978,8 @@ module btrx_tb;
       "rawdrift": checks.raw_stream = 1'b1;
       "clean":    ;
       "offset":   ;
+      "onset":    ;
+      "edrcode":  ;
       default:    return 1'b0;
     endcase
     return 1'b1;
@@ -3222,6 +3224,11 @@ module btrx_tb;
     if ($value$plusargs("then=%s", then_name)) begin
       next_test();
       $display("NOTE then %s", then_name);
+      run_test(then_name);
+    end
+    if ($value$plusargs("also=%s", then_name)) begin
+      next_test();
+      $display("NOTE also %s", then_name);
       run_test(then_name);
     end
     bench_end();
