@@ -140,7 +140,7 @@ ir-sources: finish
 	@grep -E '^(PASS|VDD|VSS)' $(FLOW_BUILD)/logs/ir-sources.log
 
 # CHECKS
-.PHONY: ci signoff cases cases-check cases-taps bench early sims sim-faults
+.PHONY: ci signoff cases cases-check cases-taps bench bench-taps early sims sim-faults
 
 ci:
 	@tools/ci.sh
@@ -162,6 +162,11 @@ cases-taps:
 
 bench:
 	signoff run signoff/btrx.toml --only lock,design,bench
+
+# The bench's isolated-packet runs on the block built at TAPS 4 and at TAPS 6.
+bench-taps:
+	tools/bench_taps.sh 4
+	tools/bench_taps.sh 6
 
 early: global_place
 	signoff run signoff/btrx.toml --early $(FLOW_RUN)/3_2_global_place.odb

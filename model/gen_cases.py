@@ -626,29 +626,38 @@ def build_onset(rng):
     return case
 
 
+def draw_windows(name, arguments, picks):
+    """Windows of model/draws.py's draws, one after another: (draw, window) in picks."""
+    import draws
+
+    options = draws.parser().parse_args(arguments)
+    if len(options.amplitude) == 1:
+        options.amplitude *= 2
+    members, i_parts, q_parts = [], [], []
+    length = 0
+    for number, window in picks:
+        packets, i_samples, q_samples = draws.draw(options, number)
+        chosen = [p for p in packets if p.channel % draws.WINDOWS == window]
+        first = band.SYMBOL * ((min(p.first for p in chosen) - START) // band.SYMBOL)
+        end = max(p.end for p in chosen) + 20 * band.SYMBOL
+        for packet in chosen:
+            packet.start += length - first
+        members += chosen
+        i_parts.append(i_samples[first:end])
+        q_parts.append(q_samples[first:end])
+        length += end - first
+    case = Case(name, length, members)
+    case.i, case.q = np.concatenate(i_parts), np.concatenate(q_parts)
+    case.notes["threshold"] = options.threshold or round(draws.THRESHOLD_PER_LSB * options.amplitude[0])
+    return case
+
+
 # One window of model/draws.py's clean draw 110: 2 and 3 Mb/s packets on every
 # fourth channel with ideal carrier and clock, among them the 2-DH1 on channel
 # 73 whose second payload code the lane read one code off at TAPS 5 before its
 # decision took the linear interpolation's bias out.
-EDRCODE_DRAW = 110
-EDRCODE_WINDOW = 1
-
-
 def build_edrcode(rng):
-    import draws
-
-    options = draws.parser().parse_args([])
-    options.amplitude *= 2
-    packets, i_samples, q_samples = draws.draw(options, EDRCODE_DRAW)
-    members = [p for p in packets if p.channel % draws.WINDOWS == EDRCODE_WINDOW]
-    shift = band.SYMBOL * ((min(p.first for p in members) - START) // band.SYMBOL)
-    end = max(p.end for p in members) + 20 * band.SYMBOL
-    for packet in members:
-        packet.start -= shift
-    case = Case("edrcode", end - shift, members)
-    case.i, case.q = i_samples[shift:end], q_samples[shift:end]
-    case.notes["threshold"] = round(draws.THRESHOLD_PER_LSB * options.amplitude[0])
-    return case
+    return draw_windows("edrcode", [], [(110, 1)])
 
 
 BUILDERS = {

@@ -37,6 +37,8 @@ step cases python3 model/gen_cases.py --check
 step cases-taps python3 model/check_taps.py
 step lane-layout python3 model/lane.py
 step cturn-unit make unit
+step bench-taps-4 tools/bench_taps.sh 4
+step bench-taps-6 tools/bench_taps.sh 6
 step signoff-function verdict build/ci/signoff-function.out \
     signoff run signoff/btrx.toml --only lock,design,bench,coverage
 step flow make ci-flow
