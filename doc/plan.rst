@@ -2085,9 +2085,12 @@ Open points
 ~~~~~~~~~~~
 
 - The packets case, with all 79 channels on air at equal power during the
-  headers, leaves 9 sync words missed and 1 capture with a bit wrong in the
-  model and on RTL at TAPS 5 (model run M4). The timing loop's acquisition
-  under neighbour leakage of about 16 dB is the cause (run M1).
+  headers, leaves 8 sync words missed in the model and on RTL at TAPS 5
+  (model run M7). The timing loop's acquisition under neighbour leakage of
+  about 16 dB is the cause (run M1).
+- Of isolated packets that switch on fast with the reset carrier
+  threshold, 8 in 24,000 are missed in search (model run M7); a lane that
+  sits about 3/8 symbol off through a long alternating run gets no vote.
 - Captures are held exact only while the neighbouring channels are quiet
   after the headers; with a neighbour on air at about the same power during
   the payload, captured bits can be wrong.

@@ -539,6 +539,22 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      -
      - model-m6.rst: the switch's move and the settled EDR loop at mid
        fraction; a step by fraction left out
+   * - M7
+     - 569e9d6 (draw tools of 65ef2cc)
+     - model draws of isolated packets with a fast power rise and the
+       reset threshold, and the earlier draws, at TAPS 4, 5 and 6; bench
+       on RTL: every run passes but packets, 8 missing and 0 not exact;
+       bench at TAPS 4 and 6 passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m7.rst: offset estimate kept off the filter's onset and the
+       preamble's start, acquisition vote kept through runs, EDR decision
+       bias; 185 of 24,000 fast-rise packets missed before, 8 after; every
+       EDR code exact in the draws
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the
@@ -751,6 +767,17 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 DRC, LVS clean, 0 antenna nets; no slew, load or fanout pin over
      - 67,349; lanes 12,582 and 12,507; 50.1 % at global placement
      - route-r19.rst
+   * - R20
+     - 569e9d6 from an empty build folder
+     - ``make signoff``, started at 19:29 UTC on 28 December 2026; in
+       progress when this row was written (scan insertion done)
+     -
+     -
+     -
+     -
+     -
+     -
+     - this row; its record follows when the run ends
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

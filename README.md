@@ -12,39 +12,48 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Final layout of run R19 (make signoff of b603b8f from an empty folder, finished on the same folder from 2b40a9e; main's RTL), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r19-units.png)
+![Final layout of run R19 (make signoff of b603b8f from an empty folder, finished on the same folder from 2b40a9e; the RTL before main's lane mends of 569e9d6), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r19-units.png)
 
 ## State of main
 
-Run R19 is the layout of main's RTL: `make signoff` of commit b603b8f from
-an empty build folder, finished on the same folder from commit 2b40a9e,
-whose stage inputs are the same (`runs/route-r19.rst`). Its RTL mends the
-lanes' GFSK frequency loop (rounded to the nearest, F taken from the
-carrier after a low symbol, so that packets up to 75 kHz off their channel
-are acquired), the acquisition step, the move at the switch to EDR and the
-end of the offset estimate (plan, Frequency loop, Timing loop and Switch to
-EDR; model runs M4 and M5), and drops the status sample that stands at a
-`presetn` release. Its sign-off S-R19 ended SIGNOFF FAIL with 24 checks
-passed. It meets setup (+0.096 ns at ss), hold (+0.093 ns at ff),
-recovery and removal in both modes at every corner, static IR drop (VDD
-2.384 %, VSS 2.334 %), every slew, load and fanout limit, the port-register
-skew (0.464 ns at ss, at most 0.5) and the clock-pin slew (113.18 ps at tt),
-with 0 router markers, 0 DRC, LVS clean and 0 antenna nets. Open in S-R19
-are the packets run with the checks that need it (bench, coverage, mutants,
-gatesim, design review W2) and the record, whose reference figures are the
-release's: the larger lanes put the cell area, the synthesized cells
-(67,349 against 65,910) and the wire length outside their 2 %, and the
-excepted endpoints are 1,344 against 1,346. The rule check finds 2,359
-clock-trunk shapes. Every open item stands in `signoff/pending`.
+Main's RTL (commit 569e9d6) mends three faults of the lanes: the carrier
+offset estimate no longer takes the channel filter's onset or the
+preamble's start (an estimate needs a bounded change and a sample no
+weaker than an octave below the next, and two estimates that agree end
+it), an acquisition vote is no longer cleared by runs of equal bits, and
+the EDR decision takes out the bias of the linear interpolation by
+fraction, with a table per TAPS (plan, Frequency loop, Timing loop and
+Modes; model run M7). In the model's draws of isolated packets that switch
+on fast with the reset carrier threshold, 8 of 24,000 packets are missed
+against 185 before, and every EDR code is exact in every draw set at TAPS
+4, 5 and 6. On RTL every bench run passes but packets (8 of 79 sync words
+missed, 0 packets not exact), and the isolated-packet runs also pass with
+the block built at TAPS 4 and 6 (`make bench-taps`).
 
-In random draws of isolated packets through the model (model runs M4 and
-M5) no packet up to 75 kHz off is missed; of 6,320 EDR packets with no
-offset, 4, 1 and 2 still have a code wrong at TAPS 4, 5 and 6, from the
-switch's move and from the settled EDR timing loop at mid fraction (model
-run M6; plan, Open points). Every code exact is not reached. Captures are held
-exact only while the neighbouring channels are quiet after the headers;
-with a neighbour on air at about the same power during the payload,
-captured bits can be wrong.
+This RTL is not laid out yet. Run R20, `make signoff` of 569e9d6 from an
+empty build folder, was started and had not finished when these lines were
+written (`runs/runs.rst`); the figures below of runs R19 and earlier come
+from the RTL of b603b8f.
+
+Run R19 is the layout of that RTL: `make signoff` of commit b603b8f from
+an empty build folder, finished on the same folder from commit 2b40a9e,
+whose stage inputs are the same (`runs/route-r19.rst`). Its sign-off S-R19
+ended SIGNOFF FAIL with 24 checks passed. It meets setup (+0.096 ns at
+ss), hold (+0.093 ns at ff), recovery and removal in both modes at every
+corner, static IR drop (VDD 2.384 %, VSS 2.334 %), every slew, load and
+fanout limit, the port-register skew (0.464 ns at ss, at most 0.5) and the
+clock-pin slew (113.18 ps at tt), with 0 router markers, 0 DRC, LVS clean
+and 0 antenna nets. Open in S-R19 are the packets run with the checks that
+need it (bench, coverage, mutants, gatesim, design review W2) and the
+record, whose reference figures are the release's: the larger lanes put
+the cell area, the synthesized cells (67,349 against 65,910) and the wire
+length outside their 2 %, and the excepted endpoints are 1,344 against
+1,346. The rule check finds 2,359 clock-trunk shapes. Every open item
+stands in `signoff/pending`.
+
+Captures are held exact only while the neighbouring channels are quiet
+after the headers; with a neighbour on air at about the same power during
+the payload, captured bits can be wrong.
 
 ## Release 1.0
 
@@ -243,14 +252,21 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 
 Open:
 
-- The packets case (W2): on main's RTL 9 of 79 sync words missed and 1
-  packet not exact (model runs M4 and M5, S-R19; channel 8's lost symbol
-  of run M3 is mended), and with it coverage, mutants and gatesim (22 of
-  24 items in S-R19).
-- The EDR codes still wrong in random draws (4, 1 and 2 of 6,320 at TAPS
-  4, 5 and 6; the switch's move and the settled EDR loop at mid fraction,
-  model run M6), and captures with a neighbour on air during the payload,
-  as above.
+- The layout of main's RTL (run R20, started, not finished), and with it
+  a sign-off of that RTL.
+- The packets case (W2): on main's RTL 8 of 79 sync words missed and no
+  packet not exact (9 and 1 on the RTL of R19; model runs M4, M5 and M7;
+  channel 8's lost symbol of run M3 is mended), and with it coverage,
+  mutants and gatesim (22 of 24 items in S-R19).
+- Isolated packets still missed in search in the model's draws: 8 of
+  24,000 that switch on fast and 4 of 85,320 in the earlier draws (model
+  run M7). The one traced sits about 3/8 symbol off through a long
+  alternating run with too little contrast for a vote; a vote at a lower
+  contrast took it but gave false steps.
+- No bench case fails on the RTL of R19 because of the acquisition vote's
+  clear rule alone: the case that showed it was not reproduced by the
+  project's stimulus (model run M7).
+- Captures with a neighbour on air during the payload, as above.
 - Record (S-R19): the cell area, the synthesized cells and the wire length
   of main's larger lanes are outside 2 % of the release's figures in
   `runs/signoff.csv`.
@@ -269,11 +285,9 @@ Open:
 - The placement stage's `buffer_ports` passes by an input whose only load
   is a buffer already; the ECO gives such inputs their edge buffer, and the
   fix in the placement stage waits for a run from placement.
-- Release 1.0 on main's flow and RTL: R19 is the candidate's layout
-  (`make signoff` of b603b8f from an empty folder, finished on the kept
-  folder from 2b40a9e); `make signoff` of a release commit from a clean
-  checkout, the integration notes with its figures, `--release` and
-  `--record` remain.
+- Release 1.0 on main's flow and RTL: `make signoff` of a release commit
+  from a clean checkout once R20 ends, the integration notes with its
+  figures, `--release` and `--record` remain.
 - The port check gets both corners' SPEF from `tools/signoff.sh` and fails
   when one is missing (commit 226f741); in R12's, R15's and R16's
   `make signoff` it passed. In R11 it had read the ss SPEF for its ff rows
@@ -289,9 +303,10 @@ macros. `.ci/run` installs what is missing from Debian's packages.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, the bank-map, case and state-layout checks, the corner turn's unit testbench, `signoff run --only lock,design,bench,coverage`, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-checks, the bank-map, case and state-layout checks, the corner turn's unit testbench, the bench at TAPS 4 and 6, `signoff run --only lock,design,bench,coverage`, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | the bench through the sign-off command |
+| `make bench-taps` | the bench's clean, offset, onset and edrcode runs on the block built at TAPS 4 and at TAPS 6 (`tools/bench_taps.sh`; part of `make ci`) |
 | `make unit` | the corner turn's directed unit testbench |
 | `make place` | synthesis, floorplan, scan, global and detailed placement into `build/flow/btrx/` (`FLOW_THREADS` sets the thread count, 8 by default) |
 | `make gds` | on through the clock trees, routing, ECO, fill and the GDS (`make tracks` runs the reserved-track repair alone, out of the chain) |
