@@ -148,7 +148,10 @@ Left open
 ---------
 
 - Eight of 24,000 fast-rise packets and four of 85,320 earlier-draw
-  packets are still missed, all in search. The traced one (s, TAPS 5,
+  packets are still missed, all in search. Of the eight, seven are
+  acquisitions: three take the step two to five symbols into the sync
+  word, four take none. One (r, TAPS 6, draw 3170, channel 45, 72.7 kHz)
+  keeps F 113 off. The traced one (s, TAPS 5,
   draw 4126, channel 59, index 0.31, no offset) keeps its estimate right
   but sits about 3/8 symbol off through an eight-bit alternating run, with
   ``|fb|`` of 74 to 84 against ``|fc|`` of 35 to 52: no vote, and the
