@@ -1949,7 +1949,7 @@ estimate runs while window bits 58:22 (state bits 91:55) are clear, and the
 carrier counts as unmodulated while bits 61:22 are. Until the marker has
 moved about 40 places no decision reaches bits 21:0, which meanwhile hold:
 
-.. list-table:: Window bits 8:0 during the offset estimate
+.. list-table:: Window bits 21:0 during the offset estimate
    :header-rows: 1
 
    * - state bits
@@ -1958,7 +1958,7 @@ moved about 40 places no decision reaches bits 21:0, which meanwhile hold:
      - P >> 1, the phase of the sample four before the newest (the last L)
    * - 40
      - P can be used: the symbol that wrote it held the carrier with move 1
-       and no raise
+       and no raise, and its ``s1`` is less than two levels above P's
    * - 41
      - an estimate has been taken since the low symbol
    * - 48:42
