@@ -142,7 +142,9 @@ every run passes but packets, which misses 8 sync words with 0 captures
 not exact (9 and 1 before). ``tools/bench_taps.sh`` at TAPS 4 and 6: the
 clean, offset, onset and edrcode runs pass. The RTL of b603b8f fails the
 onset case at TAPS 5 (one packet missing) and edrcode at TAPS 6 (one not
-exact); ``python3 model/check_taps.py``: 12 passed.
+exact); ``python3 model/check_taps.py``: 12 passed. ``.ci/run`` on a fresh
+clone of 1bfa5d3 with an empty HOME: 11 steps passed, 0 failed, in about
+62 minutes.
 
 Left open
 ---------
