@@ -769,14 +769,19 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - route-r19.rst
    * - R20
      - 569e9d6 from an empty build folder
-     - ``make signoff``, started at 19:29 UTC on 28 December 2026; in
-       progress when this row was written (scan insertion done)
-     -
-     -
-     -
-     -
-     -
-     -
+     - ``make signoff``, started at 19:29 UTC on 28 December 2026:
+       synthesis to detailed route in 125 min, then the ECO, which the end
+       of the session stopped; gate simulation of the synthesized netlist:
+       11 of 13 items, every run but packets from every start (8 missing,
+       0 not exact, as on RTL), final/build an error (no final database)
+     - +0.045 (GRT, after repair and antenna repair)
+     - 0
+     - +0.089 ff (GRT)
+     - 0
+     - 2 after detailed route (met4 spacing at a filter-bank SRAM pin);
+       105 antenna nets before the ECO
+     - 68,188; lanes 12,961 and 12,972; 50.7 % at global placement (CI
+       rehearsal of 1bfa5d3)
      - this row; its record follows when the run ends
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads

@@ -30,9 +30,12 @@ against 185 before, and every EDR code is exact in every draw set at TAPS
 missed, 0 packets not exact), and the isolated-packet runs also pass with
 the block built at TAPS 4 and 6 (`make bench-taps`).
 
-This RTL is not laid out yet. Run R20, `make signoff` of 569e9d6 from an
-empty build folder, was started and had not finished when these lines were
-written (`runs/runs.rst`); the figures below of runs R19 and earlier come
+This RTL is not laid out to the end yet. Run R20, `make signoff` of
+569e9d6 from an empty build folder, reached its ECO when the session that
+started it ended: global route at +0.045 ns of setup slack at ss after
+repair with no overflow, detailed route with 2 violations left (R19: 5,
+which its ECO cleared), and its synthesized netlist simulated as on RTL
+(`runs/runs.rst`, row R20). The figures below of runs R19 and earlier come
 from the RTL of b603b8f.
 
 Run R19 is the layout of that RTL: `make signoff` of commit b603b8f from
