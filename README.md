@@ -263,9 +263,14 @@ Open:
   mutants and gatesim (22 of 24 items in S-R19).
 - Isolated packets still missed in search in the model's draws: 8 of
   24,000 that switch on fast and 4 of 85,320 in the earlier draws (model
-  run M7). The one traced sits about 3/8 symbol off through a long
-  alternating run with too little contrast for a vote; a vote at a lower
-  contrast took it but gave false steps.
+  run M7). The one traced sits about 3/8 symbol off through the preamble
+  with too little contrast for a vote and no timing error, and the timing
+  loop then walks it across the half-symbol point inside the sync word.
+  Three changes of the acquisition vote were tried (model runs M7 and
+  M8): 232, 15 and 4 of 24,000 missing; the best catches 7 of the 8 but
+  loses 3 others to a step inside the sync word or during the offset
+  estimate. A remedy needs a timing error that reads a lane 3/8 symbol
+  off, a change of the timing loop as a whole, not tried.
 - No bench case fails on the RTL of R19 because of the acquisition vote's
   clear rule alone: the case that showed it was not reproduced by the
   project's stimulus (model run M7).
