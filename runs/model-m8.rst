@@ -118,6 +118,15 @@ exact; the one new miss is draw 124 channel 11 at TAPS 6 (lead 1.19 us).
 caught, draw 4167 too, and three packets of set p at TAPS 5 are new
 misses (1086 channel 6, 1150 channel 13, 1272 channel 69).
 
+The vote's clear rule alone
+---------------------------
+
+The lane of 569e9d6 with its vote cleared at ``|fc| > |fb| + 8`` (the
+rule before that commit) in place of ``+ 32``, on the fast-rise draws:
+the same 8 packets missing at TAPS 4, 5 and 6 as with ``+ 32``. So these
+draws hold no packet that the clear rule alone loses, as the bench does
+not (model run M7).
+
 What limits it
 --------------
 
