@@ -1,10 +1,11 @@
-Model run M8: three attempts at the acquisitions that model run M7 left missed
-============================================================================
+Model run M8: four attempts at the acquisitions that model run M7 left missed
+===========================================================================
 
 Model run M7 left 8 of 24,000 isolated fast-rise packets missing with the
 lane of commit 569e9d6 (main's RTL), seven of them acquisitions. Run M8
-traces one, tries three changes of the acquisition rule in a copy of
-``model/lane.py`` and measures each on the same draws. None is adopted:
+traces one, tries three changes of the acquisition vote and one of the
+timing error in a copy of ``model/lane.py`` and measures each on the same
+draws. None is adopted:
 main's RTL and model stay those of 569e9d6.
 
 The draws are M7's commands (``runs/model-m7.rst``, "The commands"): the
@@ -118,6 +119,27 @@ exact; the one new miss is draw 124 channel 11 at TAPS 6 (lead 1.19 us).
 caught, draw 4167 too, and three packets of set p at TAPS 5 are new
 misses (1086 channel 6, 1150 channel 13, 1272 channel 69).
 
+**D. A timing error where the loop's is blind.** In search, after the
+estimate's window, on a transition whose centre frequency has the sign of
+the decision (where the loop's error is zero), the error is early against
+late around the centre: the half-symbol change after the centre sample
+less the one before it, in the decided bit's sense::
+
+    previous_bit = (v.get("window", 0) >> 62) & 1
+    if mode == MODE_SEARCH and not fast and upcoming == decision and decision != previous_bit:
+        error = -(after - before) if decision else (after - before)
+
+Fast-rise draws missing: 1 / 1 / 3 (5, against 8), all of them packets
+that 569e9d6 misses too: 4167, 4176 and 4196 are caught. Draw 4126 is
+still missed: the lane sits almost exactly half a symbol off (|D| of 4 to
+36), where early and late balance, so the error moves it by 16 to 56 a
+symbol and the walk of one sample takes symbols 6 to 15, across the sync
+word's first bits. Earlier draws: 2 / 1 / 0 missing and 0 / 1 / 2 not
+exact (2 / 2 / 0 and none for 569e9d6): draw 151 channel 45 at TAPS 5 is
+captured wrong from its first bit, and draws 164 channel 30 and 188
+channel 35 at TAPS 6 (EDR at 65 and 73 kHz, leads near 1 us) from bits 61
+and 59. A rule that corrupts captures is worse than the misses it mends.
+
 The vote's clear rule alone
 ---------------------------
 
@@ -136,10 +158,12 @@ late step loses the sync word that a lane 3/8 symbol off would have
 decided right, while no step leaves that lane to the timing loop, whose
 error is zero there until the sync word's runs and which then walks the
 lane across the half-symbol point inside the sync word. No threshold on
-fb, fc and D of one symbol tells the two apart: each attempt caught some
-packets and lost others. A remedy needs a timing error that reads a lane
-3/8 symbol off in alternating bits (for example early against late, from
-the magnitudes of the two half-symbol changes), which is a change of the
-timing loop as a whole, with new runs of every draw set; it is not tried.
+fb, fc and D of one symbol tells the two apart: each vote rule caught some
+packets and lost others. An early-late error where the loop is blind
+(attempt D) loses none of the fast-rise packets but is too weak half a
+symbol off and corrupts three captures in the earlier draws. What is left
+is a timing loop designed for acquisition as a whole (for example an
+error over more than one symbol, or a step that keeps the sync bit it
+crosses), with new runs of every draw set; it is not tried.
 The misses stay listed in the README (8 of 24,000 fast-rise packets, 4 of
 85,320 earlier-draw packets).

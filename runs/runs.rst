@@ -559,16 +559,16 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 569e9d6 (draw tools of 65ef2cc), lane rule changed in a copy
      - model draws of M7 at TAPS 4, 5 and 6 with two more acquisition
        rules (a second vote trigger on the symbol's change; a straddle
-       vote, with a variant)
+       vote, with a variant) and a timing error where the loop's is blind
      -
      -
      -
      -
      -
      -
-     - model-m8.rst: fast-rise packets missing 15, 4 and 8 against 8; the
-       best (straddle vote) catches 7 of the 8 and loses 3 others; none
-       adopted
+     - model-m8.rst: fast-rise packets missing 15, 4, 8 and 5 against 8;
+       the straddle vote catches 7 of the 8 and loses 3 others, the timing
+       error loses none but corrupts 3 earlier-draw captures; none adopted
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the
