@@ -782,21 +782,25 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 67,349; lanes 12,582 and 12,507; 50.1 % at global placement
      - route-r19.rst
    * - R20
-     - 569e9d6 from an empty build folder
-     - ``make signoff``, started at 19:29 UTC on 28 December 2026:
-       synthesis to detailed route in 125 min, then the ECO, which the end
-       of the session stopped; gate simulation of the synthesized netlist:
-       11 of 13 items, every run but packets from every start (8 missing,
-       0 not exact, as on RTL), final/build an error (no final database)
-     - +0.045 (GRT, after repair and antenna repair)
+     - 569e9d6's stage inputs from an empty build folder (second start on
+       fb35cf7)
+     - ``make signoff``: a first start, 19:29 UTC on 28 December 2026,
+       reached the ECO and was lost with its machine; the second, from
+       22:03 UTC, repeated its figures to detailed route (54.9 min) and
+       ran the ECO (7 rounds, 204.3 min), finish, GDS and views; the
+       sign-off was running when this row was written; gate simulation of the
+       synthesized netlist: 11 of 13 items, every run but packets from
+       every start (8 missing, 0 not exact, as on RTL)
+     - +0.067 (ECO after round 6, its own extraction); +0.045 at GRT
      - 0
-     - +0.089 ff (GRT)
+     - +0.100 ff (ECO after round 6)
      - 0
      - 2 after detailed route (met4 spacing at a filter-bank SRAM pin);
-       105 antenna nets before the ECO
-     - 68,188; lanes 12,961 and 12,972; 50.7 % at global placement (CI
-       rehearsal of 1bfa5d3)
-     - this row; its record follows when the run ends
+       antenna nets 114 before the ECO's antenna rounds, 0 after the
+       seventh antenna round;
+       3 slew pins of one net at 1.90 ns left
+     - 68,188; lanes 12,961 and 12,972; 50.8 % at global placement
+     - route-r20.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

@@ -12,7 +12,7 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Final layout of run R19 (make signoff of b603b8f from an empty folder, finished on the same folder from 2b40a9e; the RTL before main's lane mends of 569e9d6), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; the release's (R11) is doc/images/route-r11-units.png](doc/images/route-r19-units.png)
+![Final layout of run R20 (make signoff of main's RTL, 569e9d6, from an empty folder), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; R19's is doc/images/route-r19-units.png and the release's (R11) doc/images/route-r11-units.png](doc/images/route-r20-units.png)
 
 ## State of main
 
@@ -30,13 +30,19 @@ against 185 before, and every EDR code is exact in every draw set at TAPS
 missed, 0 packets not exact), and the isolated-packet runs also pass with
 the block built at TAPS 4 and 6 (`make bench-taps`).
 
-This RTL is not laid out to the end yet. Run R20, `make signoff` of
-569e9d6 from an empty build folder, reached its ECO when the session that
-started it ended: global route at +0.045 ns of setup slack at ss after
-repair with no overflow, detailed route with 2 violations left (R19: 5,
-which its ECO cleared), and its synthesized netlist simulated as on RTL
-(`runs/runs.rst`, row R20). The figures below of runs R19 and earlier come
-from the RTL of b603b8f.
+This RTL is laid out but not signed off yet. Run R20, `make signoff` of
+569e9d6's stage inputs from an empty build folder, was started twice: the
+first start reached its ECO and was lost with its machine; the second,
+on a new machine, gave the same figures up to detailed route (global
+route +0.045 ns of setup slack at ss after repair, no overflow; 2 router
+violations after detailed route, R19: 5) and ended its ECO in 7 rounds,
+finish, GDS and views; its sign-off was running when this commit was
+written. After the ECO it has +0.067 ns of
+setup at ss and +0.100 ns of hold at ff on its own extraction, no net over
+the antenna ratio, and three slew pins of one net at 1.90 ns, which its
+fixes do not reach. Its synthesized netlist simulates as
+RTL (`runs/route-r20.rst`). The figures below of runs R19 and earlier
+come from the RTL of b603b8f.
 
 Run R19 is the layout of that RTL: `make signoff` of commit b603b8f from
 an empty build folder, finished on the same folder from commit 2b40a9e,
@@ -255,8 +261,10 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 
 Open:
 
-- The layout of main's RTL (run R20, started, not finished), and with it
-  a sign-off of that RTL.
+- The sign-off of main's RTL (run R20: final database made, sign-off
+  running when this was written). The ECO leaves one net over the slew limit: a buf_16 whose
+  far loads lie about 300 um away, which neither upsizing nor the
+  far-buffer move reaches (`runs/route-r20.rst`).
 - The packets case (W2): on main's RTL 8 of 79 sync words missed and no
   packet not exact (9 and 1 on the RTL of R19; model runs M4, M5 and M7;
   channel 8's lost symbol of run M3 is mended), and with it coverage,
@@ -266,11 +274,12 @@ Open:
   run M7). The one traced sits about 3/8 symbol off through the preamble
   with too little contrast for a vote and no timing error, and the timing
   loop then walks it across the half-symbol point inside the sync word.
-  Three changes of the acquisition vote were tried (model runs M7 and
-  M8): 232, 15 and 4 of 24,000 missing; the best catches 7 of the 8 but
-  loses 3 others to a step inside the sync word or during the offset
-  estimate. A remedy needs a timing error that reads a lane 3/8 symbol
-  off, a change of the timing loop as a whole, not tried.
+  Three changes of the acquisition vote and one of the timing error were
+  tried (model runs M7 and M8): 232, 15, 4 and 5 of 24,000 missing; the
+  vote rules lose other packets to a step inside the sync word or during
+  the offset estimate, and the timing error loses none of them but
+  corrupts three captures of the earlier draws. What is left is a timing
+  loop designed for acquisition as a whole, not tried.
 - No bench case fails on the RTL of R19 because of the acquisition vote's
   clear rule alone: the case that showed it was not reproduced by the
   project's stimulus (model run M7).
