@@ -113,10 +113,32 @@ writes ``doc/images/route-r20-units.png``.
 Open
 ----
 
-The sign-off S-R20 and the own checks on R20's final database were running
-when this record was written; ``make signoff`` on a checkout of main whose
-``build`` holds this run's folder runs them again from the stamped
-stages.
+Sign-off S-R20 (``signoff run signoff/btrx.toml`` from ``make signoff``)
+was still running (drc, levels, goals, faults, record) when this record
+was written. Of its checks done by then: size, structure, placement,
+antenna, design, grid, equiv, crossings, macros, parasitics, corners,
+slack (48 of 48), exceptions, constrained, sdc, routing, power, ir and lvs
+(11 of 11) passed; coverage, bench, mutants and gatesim are open on the
+packets run as in S-R19; three failed:
+
+- electrical: the three slew pins above, 1.905 ns at ss in both modes
+  (at most 1.5).
+- clocks: the ``clk`` port-register skew at ss is 0.676 ns (at most 0.5;
+  S-R19 0.464), three of 210 port registers over, the latest
+  ``u_capture/u_capbuf/r_rdata[25]`` at 3.817 ns against a mean of 3.14;
+  not traced yet.
+- rtl: 88 registers of the lanes' EDR decision bias
+  (``s2_bias_minus3``, ``s2_bias_plus3``, ``bias_last``) have next
+  states that differ from the RTL's: synthesis recoded the bias
+  registers of main's RTL, leaving 4 RTL and 24 netlist registers
+  without a partner. They need their names kept or a ``[[retimed]]``
+  entry with its proof (``signoff help logic``).
+
+Own checks by then: build, feed points (equal to the committed ones),
+views, views-check, scan-shift and reset-sim passed; rules failed (2 of
+3 rules, the trunk shapes as in R19, not yet read for R20). The
+remaining steps were still running. The four sign-off failures stand in
+``signoff/pending``.
 
 The ECO needs a fix for a net whose far loads lie beyond a buffer at its
 largest size before it can end with no slew pin over.
