@@ -136,7 +136,9 @@ packets run as in S-R19; three failed:
 
 Own checks by then: build, feed points (equal to the committed ones),
 views, views-check, scan-shift and reset-sim passed; rules failed (2 of
-3 rules, the trunk shapes as in R19, not yet read for R20). The
+3 rules: 2,356 clock-trunk shapes beyond 2 um of their pins, R19 2,359;
+and 2 shapes on a reserved met4 track, R19 none, not traced yet;
+padding holds; utilization 55.9 % by the rule check's measure). The
 remaining steps were still running. The four sign-off failures stand in
 ``signoff/pending``.
 
