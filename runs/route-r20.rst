@@ -113,13 +113,12 @@ writes ``doc/images/route-r20-units.png``.
 Open
 ----
 
-Sign-off S-R20 (``signoff run signoff/btrx.toml`` from ``make signoff``)
-was still running (drc, levels, goals, faults, record) when this record
-was written. Of its checks done by then: size, structure, placement,
-antenna, design, grid, equiv, crossings, macros, parasitics, corners,
-slack (48 of 48), exceptions, constrained, sdc, routing, power, ir and lvs
-(11 of 11) passed; coverage, bench, mutants and gatesim are open on the
-packets run as in S-R19; three failed:
+Sign-off S-R20 (``signoff run signoff/btrx.toml`` from ``make signoff``,
+the configuration and pending list of fb35cf7) ended SIGNOFF FAIL with 21
+checks passed: setup +0.067 ns at ss and hold +0.100 ns at ff after its
+own extraction, slack 48 of 48, DRC 3 of 3, LVS 11 of 11, IR, antenna,
+routing, power (251.55 mW) and goals passed; coverage, bench, mutants and
+gatesim are open on the packets run as in S-R19; four failed:
 
 - electrical: the three slew pins above, 1.905 ns at ss in both modes
   (at most 1.5).
@@ -133,14 +132,19 @@ packets run as in S-R19; three failed:
   registers of main's RTL, leaving 4 RTL and 24 netlist registers
   without a partner. They need their names kept or a ``[[retimed]]``
   entry with its proof (``signoff help logic``).
+- record: against the release's figures in ``runs/signoff.csv``, the
+  timed endpoints (65,886 against 63,921), the cell area, the synthesized
+  cells (68,178), the wire length (4,620,600 um) and the excepted
+  endpoints (1,344 against 1,346).
 
 Own checks by then: build, feed points (equal to the committed ones),
 views, views-check, scan-shift and reset-sim passed; rules failed (2 of
 3 rules: 2,356 clock-trunk shapes beyond 2 um of their pins, R19 2,359;
 and 2 shapes on a reserved met4 track, R19 none, not traced yet;
 padding holds; utilization 55.9 % by the rule check's measure). The
-remaining steps were still running. The four sign-off failures stand in
-``signoff/pending``.
+planted faults of the own checks were caught (rule-faults, sim-faults);
+the port check and the remaining steps were still running when this
+record was written. The sign-off's failures stand in ``signoff/pending``.
 
 The ECO needs a fix for a net whose far loads lie beyond a buffer at its
 largest size before it can end with no slew pin over.

@@ -787,14 +787,14 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - ``make signoff``: a first start, 19:29 UTC on 28 December 2026,
        reached the ECO and was lost with its machine; the second, from
        22:03 UTC, repeated its figures to detailed route (54.9 min) and
-       ran the ECO (7 rounds, 204.3 min), finish, GDS and views; sign-off S-R20
-       partly done: electrical, clocks (port skew) and rtl failed, slack,
-       LVS, IR, antenna and routing passed, drc and others still running; gate simulation of the
+       ran the ECO (7 rounds, 204.3 min), finish, GDS and views; sign-off S-R20:
+       SIGNOFF FAIL, 21 passed, failed electrical, clocks (port skew),
+       rtl and record; gate simulation of the
        synthesized netlist: 11 of 13 items, every run but packets from
        every start (8 missing, 0 not exact, as on RTL)
-     - +0.067 (ECO after round 6, its own extraction); +0.045 at GRT
+     - +0.067 (S-R20); +0.045 at GRT
      - 0
-     - +0.100 ff (ECO after round 6)
+     - +0.100 ff (S-R20)
      - 0
      - 2 after detailed route (met4 spacing at a filter-bank SRAM pin);
        antenna nets 114 before the ECO's antenna rounds, 0 after the

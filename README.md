@@ -36,11 +36,12 @@ first start reached its ECO and was lost with its machine; the second,
 on a new machine, gave the same figures up to detailed route (global
 route +0.045 ns of setup slack at ss after repair, no overflow; 2 router
 violations after detailed route, R19: 5) and ended its ECO in 7 rounds,
-finish, GDS and views; its sign-off S-R20 was still running when this
-commit was written, with setup slack at every corner, LVS, IR, antenna
-and routing passed and three new failures: one net's slew, the `clk`
+finish, GDS and views. Its sign-off S-R20 ended SIGNOFF FAIL with 21
+checks passed (setup +0.067 ns at ss, hold +0.100 ns at ff, DRC, LVS, IR,
+antenna, routing) and three new failures: one net's slew, the `clk`
 port-register skew (0.676 ns, at most 0.5) and the rtl check, where
-synthesis recoded the lanes' new bias registers. After the ECO it has +0.067 ns of
+synthesis recoded the lanes' new bias registers; the record check fails
+against the release's figures. After the ECO it has +0.067 ns of
 setup at ss and +0.100 ns of hold at ff on its own extraction, no net over
 the antenna ratio, and three slew pins of one net at 1.90 ns, which its
 fixes do not reach. Its synthesized netlist simulates as
@@ -266,9 +267,7 @@ Open:
 
 - The sign-off of main's RTL (run R20): S-R20 fails electrical (three
   slew pins), clocks (`clk` port-register skew 0.676 ns) and rtl (the
-  recoded bias registers), as listed in `signoff/pending`; its drc,
-  levels, goals, faults and record checks had not ended when this was
-  written. The ECO leaves one net over the slew limit: a buf_16 whose
+  recoded bias registers), as listed in `signoff/pending`. The ECO leaves one net over the slew limit: a buf_16 whose
   far loads lie about 300 um away, which neither upsizing nor the
   far-buffer move reaches (`runs/route-r20.rst`).
 - The packets case (W2): on main's RTL 8 of 79 sync words missed and no
