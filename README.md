@@ -289,10 +289,10 @@ Open:
   clear rule alone: the case that showed it was not reproduced by the
   project's stimulus (model run M7).
 - Captures with a neighbour on air during the payload, as above.
-- Record (S-R19): the cell area, the synthesized cells and the wire length
-  of main's larger lanes are outside 2 % of the release's figures in
-  `runs/signoff.csv`.
-- Record (S-R19 and S-R16): 1,344 excepted endpoints against the release's 1,346 in
+- Record (S-R20): the cell area, the synthesized cells (68,178), the wire
+  length and the timed endpoints (65,886) of main's larger lanes are
+  outside the tolerances of the release's figures in `runs/signoff.csv`.
+- Record (S-R20, S-R19 and S-R16): 1,344 excepted endpoints against the release's 1,346 in
   `runs/signoff.csv`; the difference is one antenna diode pin on the
   `rst_n` port net of R12 (traced; R11 has the same count), counted under
   both reset exceptions (trace T6).
