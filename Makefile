@@ -30,7 +30,7 @@ platform:
 	    "$(FLOW_PLATFORM)/padding.tcl" $(OPENROAD) flow/platform.tcl
 
 synth: platform
-	@$(STAGE) synth "flow/synth.sh flow/config.mk $(FLOW_RTL) $(FLOW_SDC) $(FLOW_STAMPS)/platform" \
+	@$(STAGE) synth "flow/synth.sh flow/config.mk flow/synth_tables.tcl $(FLOW_RTL) $(FLOW_SDC) $(FLOW_STAMPS)/platform" \
 	    "$(FLOW_RUN)/1_synth.v" flow/synth.sh
 
 floorplan: synth
@@ -58,21 +58,21 @@ global_route: cts
 	    "$(FLOW_RUN)/5_1_grt.odb" $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
-	@$(STAGE) detail_route "flow/detail_route.tcl $(FLOW_LATE) $(FLOW_STAMPS)/global_route" \
+	@$(STAGE) detail_route "flow/detail_route.tcl flow/route.tcl flow/track_repair.tcl $(FLOW_LATE) $(FLOW_STAMPS)/global_route" \
 	    "$(FLOW_RUN)/5_2_route.odb" $(OPENROAD) flow/detail_route.tcl
 
 eco: detail_route
 	@$(STAGE) eco "flow/eco.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_STAMPS)/detail_route" \
 	    "$(FLOW_RUN)/5_3_eco.odb" $(OPENROAD) flow/eco.tcl
 
-# The reserved-track repair (flow/tracks.tcl) runs on its own, out of the
-# chain: in R15 its detailed route, the first of a new session on the ECO's
-# database, lost wire pieces of nets that it did not reroute (the clk pin's
-# met3 wire among them: 9 LVS opens and 17 DRC faults at sign-off), since
-# the ECO's extractions re-encode the wires that the router then reads
-# (trace T4). It belongs inside the ECO's session.
+# The detailed-route stage closes reserved-track crossings itself
+# (flow/track_repair.tcl). The tracks stage applies the same repair to an
+# ECO database, out of the chain: in R15 its detailed route, the first of a
+# new session on the ECO's database, lost wire pieces of nets that it did
+# not reroute (9 LVS opens and 17 DRC faults at sign-off), since the ECO's
+# extractions re-encode the wires that the router then reads (trace T4).
 tracks: eco
-	@$(STAGE) tracks "flow/tracks.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_STAMPS)/eco" \
+	@$(STAGE) tracks "flow/tracks.tcl flow/track_repair.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_STAMPS)/eco" \
 	    "$(FLOW_RUN)/5_4_tracks.odb" $(OPENROAD) flow/tracks.tcl
 
 finish: eco

@@ -24,6 +24,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 # coefficient ROM (10,112 bits), meant as flops and logic.
 export SYNTH_MEMORY_MAX_BITS = 16384
 
+# Constant tables in lane_update, kept out of the ROM passes
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))synth_tables.tcl
+
 # SRAM macros are black boxes with the run-time LEF and Liberty copies
 export ADDITIONAL_LEFS = $(FLOW_PLATFORM)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                          $(FLOW_PLATFORM)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
