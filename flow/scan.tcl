@@ -70,6 +70,29 @@ proc serpentine {flops band ascending} {
     }
     lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}
 }
+# A chain's ends are port registers with budgets at the scan ports. The
+# read registers of an SRAM sit at its edge, where the tree reaches them
+# late or early (S-R20: u_capbuf's r_rdata[25] 0.68 ns after the mean), so
+# no chain starts or ends on one.
+proc reads_macro {flop} {
+    set net [[pin $flop D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_macro [$iterm getInst]]} { return 1 }
+    }
+    return 0
+}
+proc ends_off_macros {order} {
+    set first [lsearch -exact [lmap flop $order {reads_macro $flop}] 0]
+    if {$first < 0} { error "a chain holds only SRAM read registers" }
+    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
+    set marks [lmap flop $order {reads_macro $flop}]
+    set last [expr {[llength $order] - 1 - [lsearch -exact [lreverse $marks] 0]}]
+    if {$last == 0} { error "a chain holds one flop that reads no SRAM" }
+    set flop [lindex $order $last]
+    return [concat [lreplace $order $last $last] [list $flop]]
+}
+
 set band [expr {round($chain_band * 1000)}]
 set chains {}
 dict for {clock count} $scan_chains {
@@ -84,7 +107,7 @@ dict for {clock count} $scan_chains {
         set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
                           [serpentine [lrange $strip $half end] $band 0]]
         set seconds [dict values $follows]
-        set order [lmap flop $order {expr {$flop in $seconds ? [continue] : $flop}}]
+        set order [ends_off_macros [lmap flop $order {expr {$flop in $seconds ? [continue] : $flop}}]]
         set chain {}
         foreach flop $order {
             lappend chain $flop
