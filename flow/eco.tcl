@@ -245,6 +245,134 @@ proc move_far_buffers {report_file} {
     }
     return $moved
 }
+# FAR LOAD GROUPS
+# A net over its limits whose driver has no larger size and whose loads
+# fall into a near and a far group gets a buffer at the far group's centre
+# for those loads alone (R20: buf_16 place11579, three loads 300 um west
+# at 1.905 ns). The groups part at the widest step of the loads' distances
+# from the driver. The net's old wire is dropped, so that the router lays
+# it again from the new guides. insert_buffer legalizes the buffer at once
+# and crashes in a session without a detailed placement (SIGFPE in
+# pointOffMacro), so the split starts at round 2.
+set split_gap 100.0                        ;# um between the near and the far loads
+proc split_far_loads {report_file round report} {
+    global split_gap eco_repair_slew
+    set block [ord::get_db_block]
+    set wire_capacitance [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * 1e6}]
+
+    # Buffers by size
+    # The dont_use property reads the Liberty flag only, so the cells that
+    # set_dont_use leaves out come from the resizer's own list.
+    tee -quiet -variable unusable report_dont_use
+    set buffers {}
+    foreach cell [get_lib_cells */sky130_fd_sc_hd__buf_*] {
+        set name [get_name $cell]
+        if {[get_property $cell dont_use] || [regexp "\\m$name\\M" $unusable]} continue
+        if {![regexp {_(\d+)$} $name -> size]} continue
+        set resistance [tcl::mathfunc::max {*}[lmap pin [get_lib_pins */$name/X] { get_property $pin drive_resistance }]]
+        dict set buffers $size [list $name $resistance]
+    }
+
+    set split {}
+    dict for {name net} [violating_nets $report_file] {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] != 1} continue
+        set iterm [sta::sta_to_db_pin $drivers]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        if {[$master isBlock] || [next_size [$master getName]] ne ""} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[llength [$db_net getBTerms]]} continue
+
+        # Loads by distance from the driver
+        set origin [$iterm getBBox]
+        set origin_x [expr {([$origin xMin] + [$origin xMax]) / 2}]
+        set origin_y [expr {([$origin yMin] + [$origin yMax]) / 2}]
+        set spots {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend spots [list $pin $x $y [expr {abs($x - $origin_x) + abs($y - $origin_y)}]]
+        }
+        set spots [lsort -integer -index 3 $spots]
+
+        # Widest step
+        set step 0
+        set cut 0
+        for {set i 1} {$i < [llength $spots]} {incr i} {
+            set gap [expr {[lindex $spots $i 3] - [lindex $spots $i-1 3]}]
+            if {$gap > $step} {
+                set step $gap
+                set cut $i
+            }
+        }
+        if {$step < $split_gap * 1000} continue
+        set far [lrange $spots $cut end]
+        set logic [lmap spot $far {
+            if {[regexp {__diode_} [get_property [get_cells -of_objects [lindex $spot 0]] ref_name]]} continue
+            set spot
+        }]
+        if {[llength $logic] < 2} continue
+
+        # Far group
+        set x 0
+        set y 0
+        foreach spot $far {
+            incr x [lindex $spot 1]
+            incr y [lindex $spot 2]
+        }
+        set centre_x [expr {$x / [llength $far]}]
+        set centre_y [expr {$y / [llength $far]}]
+        set reach [expr {abs($centre_x - $origin_x) + abs($centre_y - $origin_y)}]
+        set radius [tcl::mathfunc::max {*}[lmap spot $far {
+            expr {abs([lindex $spot 1] - $centre_x) + abs([lindex $spot 2] - $centre_y)}
+        }]]
+        if {2 * $radius > $reach} continue
+        set load 0.0
+        set worst 0.0
+        foreach spot $far {
+            lassign $spot pin x y
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            set pin_capacitance [get_property [lindex [get_lib_pins */$cell/[get_property $pin lib_pin_name]] 0] capacitance]
+            set length [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+            set load [expr {$load + $pin_capacitance + $wire_capacitance * $length}]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+
+        # Buffer size
+        foreach size [lsort -integer [dict keys $buffers]] {
+            lassign [dict get $buffers $size] buffer resistance
+            if {$resistance * $load <= $eco_repair_slew / 2} break
+        }
+
+        set count [expr {[llength $split] + 1}]
+        insert_buffer -buffer_cell $buffer -load_pins [lmap spot $far { lindex $spot 0 }] \
+            -location [core_spot $block $centre_x $centre_y] \
+            -buffer_name eco${round}_split_$count -net_name eco${round}_split_loads_$count
+        set wire [$db_net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set added [[[[sta::sta_to_db_pin [lindex $far 0 0]] getNet] getFirstOutput] getInst]
+        lappend split [list [$db_net getName] [llength $far] [llength $spots] [expr {$reach / 1000.0}] \
+            [$driver getName] [$master getName] $worst $added $load]
+    }
+
+    if {[llength $split]} {
+        pull_into_rows $block
+        detailed_placement
+    }
+    foreach item $split {
+        lassign $item name far loads reach driver master worst added load
+        set box [$added getBBox]
+        puts $report [format "far loads of %s: %d of %d, %.1f um from %s (%s), %.3f ns, to %s (%s, %.3f pF) at (%.1f, %.1f)" \
+            $name $far $loads $reach $driver $master $worst [$added getName] [[$added getMaster] getName] $load \
+            [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    }
+    flush $report
+    puts "split [llength $split] nets with far load groups"
+    return [llength $split]
+}
 
 # The design repair runs in the first round only: in R8's fourth round it
 # stopped on a net whose global route it could not rebuild (RSZ-0074), and
@@ -252,12 +380,13 @@ proc move_far_buffers {report_file} {
 # scan_mode net is held constant in both modes, so repair_design passes it
 # by: in R6 its port buffer drove three clock and reset mux selects 3 mm
 # apart at 3.3 ns slew at ss. It is released for the design repair alone.
-proc repair_electrical {round} {
+proc repair_electrical {round report} {
     global report_dir
     upsize_drivers $report_dir/eco_upsize_${round}_1.txt
     upsize_drivers $report_dir/eco_upsize_${round}_2.txt
     if {$round >= 2} {
         buffer_largest_drivers $report_dir/eco_drive_${round}.txt $round
+        split_far_loads $report_dir/eco_split_${round}.txt $round $report
         move_far_buffers $report_dir/eco_far_${round}.txt
     }
     buffer_sram_outputs $report_dir/eco_buffer_${round}.txt $round
@@ -283,10 +412,10 @@ proc repair_electrical {round} {
 # stays at the limit.
 set eco_repair_slew 1.40
 set eco_limit_slew 1.50
-proc eco_repair {round} {
+proc eco_repair {round report} {
     global setup_margin hold_margin eco_repair_slew eco_limit_slew
     if {$round >= 5} { set_max_transition $eco_repair_slew [current_design] }
-    repair_electrical $round
+    repair_electrical $round $report
     if {$round == 1} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     } else {
@@ -326,7 +455,7 @@ proc eco_round {round report} {
     set open 1
     if {[catch {
         global_route -start_incremental
-        eco_repair $round
+        eco_repair $round $report
         set open 0
         global_route -end_incremental -allow_congestion -verbose
     } message]} {
@@ -495,7 +624,7 @@ proc split_slow_trunks {block report} {
 }
 split_slow_trunks $block $report
 
-eco_repair 1
+eco_repair 1 $report
 global_route -end_incremental -allow_congestion -verbose
 drop_all_wires $block
 
