@@ -1695,8 +1695,11 @@ Timing loop
 All terms are in 1/8 phase LSB. With p0 and p1 the phases of ``s0`` and
 ``s1``:
 
-- boundary phase ``b = L + (dL m + 8) >> 4`` with ``dL = p0 - L``, or
-  ``L + (dL (16 + m) + 16) >> 5`` on a lowered pair;
+- boundary phase ``b = L + (dL m + 8) >> 4`` with ``dL = p0 - L``. On a
+  lowered pair the sample between L and ``s0`` is read by no slot, and a
+  boundary interpolated from L would miss a turn of the phase at that
+  sample, so b is taken back from ``s0`` along the pair's own change:
+  ``b = p0 + (dP (m - 16) + 8) >> 4`` with ``dP = p1 - p0``;
 - decision change ``D = 8 (b - B) - F``; the GFSK bit of the previous
   symbol is 1 when D >= 0;
 - half-symbol changes ``u = 8 (p0 - L)`` and ``v = 8 (p1 - p0)``, each
@@ -1708,7 +1711,9 @@ All terms are in 1/8 phase LSB. With p0 and p1 the phases of ``s0`` and
   means a late centre.
 
 The loop runs on symbols that hold the carrier with move 1, and not in the
-end modes. It moves t by ``-clamp(e >> g, -128, 127)``, limited to
+end modes. In search it takes no step while the offset estimate cannot use
+P (Frequency loop), because a sample of the filling channel filter half a
+turn from the carrier would give it its largest step. It moves t by ``-clamp(e >> g, -128, 127)``, limited to
 +-96, with g = 1 in search and 3 in header, guard and BR payload. In guard it
 skips the symbols of the EDR sync changes (centre index 64 to 72), so that
 an EDR sync sequence does not steer it.
@@ -1718,15 +1723,18 @@ vote is cast when ``|fb| > 2 |fc| + 32`` and cleared when
 ``|fc| > |fb| + 32``. Inside a run of equal bits fb and fc are about equal
 whatever the timing, so only a transition decided at the right centre
 clears a vote, and two voting transitions need not follow each other. A
-second vote, or a single one with
-``|fb| > 4 |fc| + 64``, moves t by 256 (one sample, half a symbol) instead
-of the loop's step, at most once until the next low symbol, which the lock
-bit records. During the offset estimate (Frequency loop) only a symbol that
-makes an estimate counts for the vote. The step stores as B the phase
-interpolated at the old centre, which is the new boundary, so that the
-decision after the step spans one symbol. A step taken in the slot that
-completes a sync word comes too late for that word and is taken back, so
-the header starts at the centre that found it.
+vote stands only while the loop leaves the lane where it was cast. A loop
+step of 32 or more clears it, and a symbol with such a step casts none,
+because a vote spent after the loop has moved the lane towards the other
+centre steps it one sample the wrong way. A second vote, or a single one
+with ``|fb| > 4 |fc| + 64``, moves t by 256 (one sample, half a symbol)
+instead of the loop's step, at most once until the next low symbol, which
+the lock bit records. During the offset estimate (Frequency loop) only a
+symbol that makes an estimate counts for the vote. The step stores as B
+the phase interpolated at the old centre, which is the new boundary, so
+that the decision after the step spans one symbol. A step taken in the
+slot that completes a sync word comes too late for that word and is taken
+back, so the header starts at the centre that found it.
 
 **EDR payload.** With r the residual of the DPSK decision (below) and s the
 sign of the decided change's sine (+1 for codes 1 to 3, -1 for 5 to 7, 0
@@ -2205,10 +2213,12 @@ chained only onto a test that passes.
      - workload
      - reset values, every register and unmapped address, enable bursts in
        mid-traffic, two passes with complementary enables
-   * - ``+then=clean`` on seed 1
-     - clean
+   * - ``+then=clean +also=acquire`` on seed 1
+     - clean, acquire
      - 2-DH1 and 3-DH1 with ideal carrier and clock over every start
-       phase and the whole guard range, every code exact
+       phase and the whole guard range, every code exact; packets whose
+       acquisition meets the filter's onset, a standing vote and moves in
+       the sync word, each caught and exact
    * - ``+then=offset`` on seed 2
      - offset
      - BR and EDR packets up to 75 kHz off their channel, modulation index

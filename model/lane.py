@@ -69,6 +69,7 @@ FREQ_FRAC = 3                   # F in 1/8 phase LSB per symbol
 GFSK_SHIFT = 4
 FREQ_IMPLAUSIBLE = 96 << FREQ_FRAC      # |D| of 3 pi/4 or more clears F in search
 VOTE_MARGIN = 4 << FREQ_FRAC
+VOTE_HOLD = 32                  # a loop step this large clears a standing vote, and its symbol casts none
 OPEN_SYMBOLS = 3                # symbols of the offset estimate after modulation begins
 OPEN_NEAR = 2                   # of them, those whose estimate replaces F without a second that agrees
 OPEN_MODULATION = 5 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is modulated
@@ -426,8 +427,13 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
 
     if not edr:
         # GFSK decision of the last symbol, from boundary to boundary
+        # A lowered pair follows a sample that no slot reads. Its boundary is the mean of
+        # the one interpolated from L and the one taken back from s0 along the pair's own
+        # change: the first misses a turn at the missing sample, the second doubles the noise.
         if v["move"] == MOVE_LOWERED:
-            boundary = lerp_phase(late, phase0, 16 + fraction, 5)
+            ahead = signed(phase0 - late, PHASE_BITS)
+            behind = signed(phase1 - phase0, PHASE_BITS)
+            boundary = (late + ((ahead * (48 + fraction) - 32 * behind + 2 * behind * fraction + 32) >> 6)) & 0xFF
         else:
             boundary = lerp_phase(late, phase0, fraction, 4)
         decision_change = phase_change(boundary, bound, freq)
@@ -443,7 +449,10 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         error = at_boundary * (upcoming - decision)
         in_sync = mode == MODE_GUARD and SYNC_FIRST <= index <= SYNC_DECIDE
         gain = SEARCH_GAIN if mode == MODE_SEARCH else TRACK_GAIN
-        if valid and not in_sync and mode != MODE_END_BR:
+        # During the offset estimate only a symbol that makes one counts for the loop, so
+        # that a sample of the filling filter half a turn from the carrier takes no step.
+        usable = not fast or made
+        if valid and usable and not in_sync and mode != MODE_END_BR:
             step = -clamp(error >> gain, 8)
             step = max(-STEP_LIMIT, min(STEP_LIMIT, step))
 
@@ -453,6 +462,10 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         plausible = abs(decision_change) < FREQ_IMPLAUSIBLE
         if opening and plausible and (had_estimate or estimated) and max(abs(at_boundary), abs(at_centre)) > OPEN_MODULATION:
             modulated = 1
+        # a vote stands only while the loop leaves the lane where it was cast
+        moved = mode == MODE_SEARCH and abs(step) >= VOTE_HOLD
+        if moved:
+            vote = 0
         if mode == MODE_SEARCH and valid and (made or not fast):
             if abs(at_boundary) > VOTE_RATIO * abs(at_centre) + VOTE_MARGIN:
                 strong = abs(at_boundary) > STRONG_RATIO * abs(at_centre) + STRONG_MARGIN
@@ -461,7 +474,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
                     step = 256
                     vote = 0
                     STATS.steps += 1
-                else:
+                elif not moved:
                     vote = 1
             elif abs(at_centre) > abs(at_boundary) + VOTE_MARGIN:
                 vote = 0

@@ -333,16 +333,18 @@ module lane_update #(
 
   // STAGE 2: PRODUCTS WITH THE FRACTION, EDR CHANGE, HALF-SYMBOL CHANGES
 
-  logic [4:0]  weight;
-  logic signed [13:0] boundary_step;     // (p0 - L) weight
+  logic        lowered;
+  logic [5:0]  weight;
+  logic signed [13:0] boundary_step;     // (p0 - L) m, or (p0 - L) (48 + m) when lowered
   logic signed [12:0] centre_step;       // (p1 - p0) fraction
   logic signed [10:0] ahead;             // 8 (p0 - L), the change ahead of s0
   logic signed [10:0] behind;            // 8 (p1 - p0), the change behind it
   logic signed [11:0] slope;             // behind - ahead
   logic signed [10:0] edr_change;
 
-  assign weight = (s1_move == MOVE_LOWERED) ? 5'd16 + {1'b0, s1_fraction} : {1'b0, s1_fraction};
-  assign boundary_step = 14'(s1_diff_late) * signed'({1'b0, weight});
+  assign lowered = s1_move == MOVE_LOWERED;
+  assign weight = lowered ? 6'd48 + {2'b00, s1_fraction} : {2'b00, s1_fraction};
+  assign boundary_step = 14'(s1_diff_late) * signed'({8'd0, weight});
   assign centre_step = 13'(s1_diff_pair) * signed'({1'b0, s1_fraction});
   assign ahead = {s1_diff_late, 3'b000};
   assign behind = {s1_diff_pair, 3'b000};
@@ -430,14 +432,14 @@ module lane_update #(
   logic signed [3:0]  error_now;
   logic signed [1:0]  sign_now;
 
-  // lowered pairs interpolate over two samples, so the product has one more fraction bit
-  always_comb begin
-    if (s1_move == MOVE_LOWERED) begin
-      boundary = s1_late + 8'(14'(s2_boundary_step + 14'sd16) >>> 5);
-    end else begin
-      boundary = s1_late + 8'(14'(s2_boundary_step + 14'sd8) >>> 4);
-    end
-  end
+  // A lowered pair follows a sample that no slot reads. Its boundary is the mean of the one
+  // interpolated from L and the one taken back from s0 along the pair's own change
+  // (L + (dL (48 + m) - 32 dP + 2 dP m + 32) >> 6): the first misses a turn of the phase at
+  // the missing sample, the second doubles the noise.
+  logic signed [15:0] lowered_sum;
+
+  assign lowered_sum = 16'(s2_boundary_step) + (16'(s2_centre_step) <<< 1) - (16'(s1_diff_pair) <<< 5) + 16'sd32;
+  assign boundary = s1_late + (lowered ? 8'(lowered_sum >>> 6) : 8'(14'(s2_boundary_step + 14'sd8) >>> 4));
 
   assign centre_phase = s1_phase0 + 8'(13'(s2_centre_step + 13'sd8) >>> 4);
   assign slope_early = 17'(s2_slope) * (17'(signed'({1'b0, s1_fraction})) - 17'sd8);
@@ -697,6 +699,8 @@ module lane_update #(
     logic signed [13:0] magnitude_centre;
     logic signed [13:0] ted_error;
     logic signed [13:0] ted_shifted;
+    logic              moved;
+    logic              held;
 
     out.decision = !change[10];
     upcoming = !centre_freq[13];
@@ -718,16 +722,20 @@ module lane_update #(
       out.loop_step = limit_step(ted_shifted);
     end
 
+    // A vote stands only while the loop leaves the lane where it was cast: a loop step
+    // of 32 or more clears it, and its own symbol casts none.
+    moved = (out.loop_step >= 10'sd32) || (out.loop_step <= -10'sd32);
+    held = s3_vote && !moved;
     out.step = out.loop_step;
-    out.vote = s3_vote;
+    out.vote = held;
     out.lock = s3_lock;
     if ((s3_mode == SEARCH) && valid) begin
       if (magnitude_boundary > (magnitude_centre <<< 1) + 14'sd32) begin
-        if ((s3_vote || (magnitude_boundary > (magnitude_centre <<< 2) + 14'sd64)) && !s3_lock) begin
+        if ((held || (magnitude_boundary > (magnitude_centre <<< 2) + 14'sd64)) && !s3_lock) begin
           out.lock = 1'b1;
           out.step = 10'sd256;
           out.vote = 1'b0;
-        end else begin
+        end else if (!moved) begin
           out.vote = 1'b1;
         end
       end else if (magnitude_centre > magnitude_boundary + 14'sd32) begin
@@ -814,13 +822,11 @@ module lane_update #(
     bits_valid = 1'b0;
     bits = 3'd0;
     if (!s3_edr) begin
-      // during the offset estimate only a symbol that makes one counts for the vote
+      // during the offset estimate only a symbol that makes one counts for the loop and the vote
       if (made || !fast) begin
         step = chosen.step;
         vote_next = chosen.vote;
         lock_next = chosen.lock;
-      end else begin
-        step = chosen.loop_step;
       end
       if (estimated) begin
         freq_next = freq_estimate;
