@@ -84,7 +84,7 @@
       "+test=raw +then=burst",
       "+test=timewrap +then=drift",
       "+test=stall +then=strong",
-      "+test=apb +seed=1 +then=clean",
+      "+test=apb +seed=1 +then=clean +also=acquire",
       "+test=apb +seed=2 +then=offset",
       "+test=resets +seed=1 +then=align",
       "+test=resets +seed=2 +then=onset +also=edrcode",

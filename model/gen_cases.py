@@ -660,6 +660,51 @@ def build_edrcode(rng):
     return draw_windows("edrcode", [], [(110, 1)])
 
 
+# Packets alone on their channels, one a window, whose acquisition meets the
+# lane's hazards: a sample of the filling channel filter half a turn from
+# the carrier, a vote that stands while the timing loop moves the lane, and
+# moves of the lane in the sync word. Power rises over 0.5 us ahead of the
+# lead, with the reset carrier threshold. Each window holds its packet's
+# noise from a seed of its own, so the packet meets the lane exactly as
+# alone. Columns: channel, kind, LAP, offset in Hz, amplitude in converter
+# LSB, lead in us, first preamble sample in the window, carrier phase in
+# 1/256 turn, noise seed.
+ACQUIRE_PACKETS = [
+    (67, "POLL", 0xDA7455, 0.0, 30.0, 1.0, 2476, 94, 0),
+    (18, "POLL", 0xC69356, -7.9e3, 19.7, 2.0, 2399, 101, 20),
+    (55, "DH1", 0x000001, 3.5e3, 23.8, 1.9, 2432, 174, 4),
+    (78, "DH1", 0xF1E54A, 11.6e3, 15.4, 2.0, 2439, 66, 0),
+    (20, "2-DH1", 0x000003, 15.4e3, 18.7, 2.0, 2438, 88, 6),
+    (78, "DH1", 0xE8478F, -7.2e3, 15.4, 2.6, 2869, 244, 0),
+    (11, "DH1", 0x06B97C, -18.0e3, 15.4, 2.1, 2844, 0, 0),
+]
+ACQUIRE_BYTES = {"DH1": 10, "2-DH1": 20}
+
+
+def build_acquire(rng):
+    packets, windows = [], []
+    first = START
+    for channel, kind, lap, offset, level, lead, start, turn, seed in ACQUIRE_PACKETS:
+        packet = band.make_packet(rng, channel, kind, first + start, payload_bytes=ACQUIRE_BYTES.get(kind),
+                                  guard_us=5.0, offset_hz=offset, amplitude=level / ISOLATED_AMPLITUDE,
+                                  lead=round(lead * band.SYMBOL), rise=band.SYMBOL // 2)
+        packet.lap = lap
+        packet.access = bt.access_code(lap)
+        packet.phase = 2 * np.pi * turn / 256
+        packets.append(packet)
+        span = packet.end - first + 20 * band.SYMBOL
+        noise = np.random.default_rng(seed).normal(0.0, ISOLATED_NOISE, (2, span))
+        windows.append((first, noise[0] + 1j * noise[1]))
+        first += band.SYMBOL * -(-span // band.SYMBOL)
+    case = Case("acquire", first + 20 * band.SYMBOL, packets)
+    signal = band.band(packets, case.samples) * ISOLATED_AMPLITUDE
+    for start, noise in windows:
+        signal[start:start + noise.size] += noise
+    case.notes["signal"] = signal
+    case.notes["threshold"] = ONSET_THRESHOLD
+    return case
+
+
 BUILDERS = {
     "workload": (build_workload, 101),
     "packets": (build_packets, 1130),
@@ -678,6 +723,7 @@ BUILDERS = {
     "offset": (build_offset, 1515),
     "onset": (build_onset, 1602),
     "edrcode": (build_edrcode, 0),
+    "acquire": (build_acquire, 3301),
 }
 
 

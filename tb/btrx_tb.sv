@@ -2980,6 +2980,7 @@ module btrx_tb;
       "offset":   ;
       "onset":    ;
       "edrcode":  ;
+      "acquire":  ;
       default:    return 1'b0;
     endcase
     return 1'b1;
