@@ -47,7 +47,7 @@ timing loop, and the second payload code came out one off.
 **Acquisition vote.** A vote was cleared at ``|fc| > |fb| + 8``. In a run of
 equal bits fb and fc are equal to within a few LSB whatever the timing, so
 runs between transitions cleared the votes of a lane half a symbol off.
-The case traced in the issue (TAPS 4, channel 8, +35.55 kHz) was not
+The reported case (TAPS 4, channel 8, +35.55 kHz) was not
 reproduced by the project's stimulus. At TAPS 4 the lane of b603b8f
 captured all of 800 BR packets started over every phase of the symbol
 grid, for four LAPs whose sync word begins with 0000001110001010, indices
@@ -159,7 +159,7 @@ Left open
   ``|fb|`` of 74 to 84 against ``|fc|`` of 35 to 52: no vote, and the
   timing error is zero there. A vote at ``|fb| > |fc| + 32`` took it but
   gave false steps, 232 of 24,000 missed, and was left out.
-- The three cases of the issue's fault 2 and its fault 3 case come from a
+- The three reported cases of wrong EDR codes and the reported vote case come from a
   stimulus that the project's generator does not reproduce; their kinds
   are covered by the draws above. No bench case fails on b603b8f because
   of the vote's clear rule alone.

@@ -569,6 +569,20 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - model-m8.rst: fast-rise packets missing 15, 4, 8 and 5 against 8;
        the straddle vote catches 7 of the 8 and loses 3 others, the timing
        error loses none but corrupts 3 earlier-draw captures; none adopted
+   * - M9
+     - 6676188 (draw tools of 65ef2cc), rules tried in copies of the lane
+     - model draws of M7 at TAPS 4, 5 and 6: the onset's timing step, the
+       standing vote and the lowered pair's boundary, six candidate rules;
+       the ``acquire`` case; bench on RTL: every run passes but packets, 5
+       missing and 0 not exact
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m9.rst: 1 of 24,000 fast-rise packets missed against 8, 1 of
+       85,320 earlier-draw packets against 4
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the
