@@ -2093,12 +2093,17 @@ Open points
 ~~~~~~~~~~~
 
 - The packets case, with all 79 channels on air at equal power during the
-  headers, leaves 8 sync words missed in the model and on RTL at TAPS 5
-  (model run M7). The timing loop's acquisition under neighbour leakage of
-  about 16 dB is the cause (run M1).
-- Of isolated packets that switch on fast with the reset carrier
-  threshold, 8 in 24,000 are missed in search (model run M7); a lane that
-  sits about 3/8 symbol off through a long alternating run gets no vote.
+  headers, leaves 5 sync words missed in the model and on RTL at TAPS 5
+  (channels 5, 13, 39, 73 and 77; model run M9). The timing loop's
+  acquisition under neighbour leakage of about 16 dB is the cause (run
+  M1).
+- Of isolated packets in the model's draws, 1 in 24,000 that switch on
+  fast and 1 in 85,320 of the earlier draws are missed (model run M9). In
+  the first the offset estimate's first value over the preamble's start
+  steps the lane to about 0.4 symbol off, where a second vote falls short
+  of its contrast until the first sync bit is decided wrong. In the second
+  a 1 between two 0s in the sync word falls on a lowered pair whose
+  boundary reads only +44 even with the missing sample.
 - Captures are held exact only while the neighbouring channels are quiet
   after the headers; with a neighbour on air at about the same power during
   the payload, captured bits can be wrong.
