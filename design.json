@@ -85,7 +85,7 @@
       "+test=timewrap +then=drift",
       "+test=stall +then=strong",
       "+test=apb +seed=1 +then=clean +also=acquire",
-      "+test=apb +seed=2 +then=offset",
+      "+test=apb +seed=2 +then=offset +also=weak",
       "+test=resets +seed=1 +then=align",
       "+test=resets +seed=2 +then=onset +also=edrcode",
       "+test=resets +seed=3 +then=realign",

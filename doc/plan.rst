@@ -2224,10 +2224,12 @@ chained only onto a test that passes.
        phase and the whole guard range, every code exact; packets whose
        acquisition meets the filter's onset, a standing vote and moves in
        the sync word, each caught and exact
-   * - ``+then=offset`` on seed 2
-     - offset
+   * - ``+then=offset +also=weak`` on seed 2
+     - offset, weak
      - BR and EDR packets up to 75 kHz off their channel, modulation index
-       0.28 to 0.35, clock errors up to 20 ppm, short carrier leads
+       0.28 to 0.35, clock errors up to 20 ppm, short carrier leads; weak
+       packets in noise whose acquisition meets a pair read one sample
+       later or a vote cast while the loop moves the lane
    * - ``+test=resets``, seeds 1, 2 and 3
      - workload
      - rst_n alone, presetn alone and both together, one per seed: in

@@ -705,6 +705,51 @@ def build_acquire(rng):
     return case
 
 
+# Weak packets, 4 to 5 LSB with 2 to 2.5 LSB of noise on I and Q, one a
+# window, whose acquisition meets a pair read one sample later or a vote
+# cast while the timing loop moves the lane.
+# Each packet and its noise come from seeds of their own, so the packet
+# meets the lane as alone. Columns: channel, kind, LAP, payload bytes,
+# guard in us, offset in Hz, amplitude in converter LSB, lead and rise in
+# samples, index, carrier phase in radians, clock error, first preamble
+# sample modulo one symbol, noise in LSB, seed.
+WEAK_PACKETS = [
+    (45, "POLL", 0xACDB3B, 0, 5.1536, 39120.8, 4.2089, 86, 40, 0.30179, 0.92200, -10.6842e-6, 0, 2.5, 10),
+    (72, "POLL", 0x00B0E7, 0, 4.9559, -45371.2, 4.0353, 143, 40, 0.29881, 4.47746, 10.4165e-6, 62, 2.5, 30),
+    (72, "POLL", 0x00B0E7, 0, 4.9559, -45371.2, 4.0353, 143, 40, 0.29881, 4.47746, 10.4165e-6, 62, 2.5, 56),
+]
+WEAK_THRESHOLD = 416
+
+
+def build_weak(rng):
+    packets, parts = [], []
+    first = START
+    for (channel, kind, lap, length, guard, offset, level, lead, rise, index, phase, error, grid, noise,
+         seed) in WEAK_PACKETS:
+        start = first + 12 * band.SYMBOL + grid + lead + rise
+        packet = band.make_packet(np.random.default_rng(1000 + seed), channel, kind, start,
+                                  payload_bytes=length or None, guard_us=guard, offset_hz=offset, amplitude=level,
+                                  lead=lead, index=index, rise=rise)
+        packet.lap = lap
+        packet.access = bt.access_code(lap)
+        packet.phase = phase
+        span = packet.end - first + 20 * band.SYMBOL
+        wave = drifted_band([packet], first + span, {channel: error})[first:]
+        hiss = np.random.default_rng(seed).normal(0.0, noise, (2, span))
+        parts.append(wave + hiss[0] + 1j * hiss[1])
+        packets.append(packet)
+        first += band.SYMBOL * -(-span // band.SYMBOL)
+    case = Case("weak", first + 20 * band.SYMBOL, packets)
+    signal = np.zeros(case.samples, dtype=complex)
+    at = START
+    for part in parts:
+        signal[at:at + part.size] = part
+        at += band.SYMBOL * -(-part.size // band.SYMBOL)
+    case.notes["signal"] = signal
+    case.notes["threshold"] = WEAK_THRESHOLD
+    return case
+
+
 BUILDERS = {
     "workload": (build_workload, 101),
     "packets": (build_packets, 1130),
@@ -724,6 +769,7 @@ BUILDERS = {
     "onset": (build_onset, 1602),
     "edrcode": (build_edrcode, 0),
     "acquire": (build_acquire, 3301),
+    "weak": (build_weak, 0),
 }
 
 

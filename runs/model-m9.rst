@@ -125,5 +125,32 @@ What is left
 - The reported standing-vote case and the reported lowered-pair case are
   not reproduced by the project's stimulus: the ``acquire`` case holds
   both packets as far as their traces could be matched (the vote at
-  symbol 5, the search moves), and both lanes capture them. No bench case
-  fails from the vote rule or the lowered boundary alone.
+  symbol 5, the search moves), and both lanes capture them. At 0.3 LSB of
+  noise, 3,840 packets drawn for the purpose (short leads, fast rise,
+  long BR at 20 ppm) gave no packet whose outcome either rule alone
+  decides.
+
+Weak packets
+------------
+
+At 4 to 8 LSB with 2 to 3 LSB of noise the draws (for example
+``--count 32 --offset 75e3 --amplitude 4 8 --lead 0.5 2.5 --rise 0.5
+--kinds DH1,POLL,NULL --ppm 20 --index 0.28 0.35 --noise 2.5``, seeds
+20001 on) hold packets that the adopted lane captures and a lane without
+one rule does not: seven without the vote rule and two without the mean
+boundary among the first draws searched. The same draws also hold packets
+that the adopted lane misses and a lane without the vote rule catches
+(draws 20013 channel 37 and 20033 channel 25), so at that noise the rule
+is not better in every packet; it was not counted over a whole set.
+
+Rebuilt alone with noise of their own seeds (30 seeds each), three of
+these packets give the ``weak`` case, exact with the adopted lane at TAPS
+4, 5 and 6:
+
+==========  ======  =============================  =================================
+channel     seed    without the rule               lane of 569e9d6
+==========  ======  =============================  =================================
+45 (POLL)   10      mean boundary: wrong, TAPS 4   wrong from bit 2 at TAPS 4
+72 (POLL)   30      mean boundary: missed, TAPS 5  missed at TAPS 5
+72 (POLL)   56      vote rule: missed, TAPS 6      missed at TAPS 6
+==========  ======  =============================  =================================

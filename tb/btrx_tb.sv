@@ -2981,6 +2981,7 @@ module btrx_tb;
       "onset":    ;
       "edrcode":  ;
       "acquire":  ;
+      "weak":     ;
       default:    return 1'b0;
     endcase
     return 1'b1;
