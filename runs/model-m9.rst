@@ -125,23 +125,40 @@ What is left
 - The reported standing-vote case and the reported lowered-pair case are
   not reproduced by the project's stimulus: the ``acquire`` case holds
   both packets as far as their traces could be matched (the vote at
-  symbol 5, the search moves), and both lanes capture them. At 0.3 LSB of
-  noise, 3,840 packets drawn for the purpose (short leads, fast rise,
-  long BR at 20 ppm) gave no packet whose outcome either rule alone
-  decides.
+  symbol 5, the search moves), and both lanes capture them.
 
 Weak packets
 ------------
 
-At 4 to 8 LSB with 2 to 3 LSB of noise the draws (for example
-``--count 32 --offset 75e3 --amplitude 4 8 --lead 0.5 2.5 --rise 0.5
---kinds DH1,POLL,NULL --ppm 20 --index 0.28 0.35 --noise 2.5``, seeds
-20001 on) hold packets that the adopted lane captures and a lane without
-one rule does not: seven without the vote rule and two without the mean
-boundary among the first draws searched. The same draws also hold packets
-that the adopted lane misses and a lane without the vote rule catches
-(draws 20013 channel 37 and 20033 channel 25), so at that noise the rule
-is not better in every packet; it was not counted over a whole set.
+At the draws' noise of 0.3 LSB, some 15,000 packets drawn for the purpose
+(short leads and fast rise, 4 to 30 LSB, long BR at 20 ppm) hold no packet
+whose outcome the vote rule or the mean boundary alone decides. With more
+noise on the converter they do. The adopted lane was run beside the same
+lane without one rule on draws of 4 to 8 LSB at 75 kHz and 20 ppm (for
+example ``--count 32 --offset 75e3 --amplitude 4 8 --lead 0.5 2.5 --rise
+0.5 --kinds DH1,POLL,NULL --ppm 20 --index 0.28 0.35 --noise 1.5``, seeds
+20001 on), 81,120 packets each:
+
+============================================  ======  ======  ======  ======
+packets, by noise in LSB                      1.0     1.5     2.0     2.5
+============================================  ======  ======  ======  ======
+drawn                                         16,640  38,400  11,840  8,320
+caught only with the vote rule                1       19      9       11
+caught only without it                        0       2       5       5
+exact only with the mean boundary             0       2       3       7
+exact only without it                         0       1       0       0
+============================================  ======  ======  ======  ======
+
+Of the 40 packets that only the vote rule catches, the lane of 569e9d6
+misses 23; of the 12 that only the mean boundary gets right, it loses
+all. In the first kind a vote is cast while the loop steps by -50 or more
+and a second vote steps +256 where the loop would have taken about -70.
+The 12 packets that only a standing vote catches are lanes that the loop
+slides slowly through the boundary, where a vote cleared by the loop's
+steps comes after some sync bits are decided wrong (draw 20033, channel
+25, TAPS 4); the lane of 569e9d6 catches 11 of them. The one packet that
+the mean boundary loses (draw 26234, channel 70, TAPS 6) goes wrong from
+bit 58 after a changed decision upstream.
 
 Rebuilt alone with noise of their own seeds (30 seeds each), three of
 these packets give the ``weak`` case, exact with the adopted lane at TAPS
@@ -154,3 +171,11 @@ channel     seed    without the rule               lane of 569e9d6
 72 (POLL)   30      mean boundary: missed, TAPS 5  missed at TAPS 5
 72 (POLL)   56      vote rule: missed, TAPS 6      missed at TAPS 6
 ==========  ======  =============================  =================================
+
+On RTL the bench runs ``acquire`` and ``weak`` with the block built at
+TAPS 4, 5 and 6 (``tools/bench_taps.sh``): main's lane passes every run;
+with ``rtl/lane_update.sv`` of 8120515 the run with ``acquire`` fails at
+TAPS 4 and 5 (1 of 7 packets missing) and the run with ``weak`` fails at
+TAPS 4, 5 and 6, as in the model. Both packets of channel 72 carry the same LAP, so at TAPS 5 the
+bench gives the second packet's capture to the first and counts 1 missing
+and 1 not exact where the model has the first missed and the second exact.
