@@ -23,7 +23,7 @@ KIT_SRAM = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_
              $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds \
              $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(macro)_TT_*.lib))
 
-.PHONY: platform synth floorplan scan global_place place cts global_route detail_route eco tracks finish gds ci-flow flow-check
+.PHONY: platform synth floorplan scan global_place place cts global_route detail_route route_tracks eco tracks finish gds ci-flow flow-check
 
 platform:
 	@$(STAGE) platform "flow/platform.tcl flow/sram_openings.py $(FLOW_COMMON) $(KIT_LIB) $(KIT_LEF) $(KIT_SRAM)" \
@@ -58,15 +58,19 @@ global_route: cts
 	    "$(FLOW_RUN)/5_1_grt.odb" $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
-	@$(STAGE) detail_route "flow/detail_route.tcl flow/route.tcl flow/track_repair.tcl $(FLOW_LATE) $(FLOW_STAMPS)/global_route" \
+	@$(STAGE) detail_route "flow/detail_route.tcl $(FLOW_LATE) $(FLOW_STAMPS)/global_route" \
 	    "$(FLOW_RUN)/5_2_route.odb" $(OPENROAD) flow/detail_route.tcl
 
-eco: detail_route
-	@$(STAGE) eco "flow/eco.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_STAMPS)/detail_route" \
+route_tracks: detail_route
+	@$(STAGE) route_tracks "flow/route_tracks.tcl flow/track_repair.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_STAMPS)/detail_route" \
+	    "$(FLOW_RUN)/5_2_tracks.odb" $(OPENROAD) flow/route_tracks.tcl
+
+eco: route_tracks
+	@$(STAGE) eco "flow/eco.tcl flow/route.tcl $(FLOW_LATE) $(FLOW_SDC) $(FLOW_STAMPS)/route_tracks" \
 	    "$(FLOW_RUN)/5_3_eco.odb" $(OPENROAD) flow/eco.tcl
 
-# The detailed-route stage closes reserved-track crossings itself
-# (flow/track_repair.tcl). The tracks stage applies the same repair to an
+# The route_tracks stage closes reserved-track crossings on the detailed
+# route (flow/track_repair.tcl). The tracks stage applies the same repair to an
 # ECO database, out of the chain: in R15 its detailed route, the first of a
 # new session on the ECO's database, lost wire pieces of nets that it did
 # not reroute (9 LVS opens and 17 DRC faults at sign-off), since the ECO's

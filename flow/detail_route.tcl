@@ -1,6 +1,5 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/late.tcl
-source [file dirname [info script]]/route.tcl
 
 read_corner_libraries
 read_db $run_dir/5_1_grt.odb
@@ -11,14 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DETAILED ROUTE
 detailed_route -droute_end_iter $droute_iterations -or_seed $droute_seed -verbose 1 \
     -output_drc $report_dir/drt_violations.rpt
-
-# RESERVED TRACKS
-# In this session no extraction has re-encoded the wires yet, so the
-# repair's reroute is safe here (trace T4).
-set report [open $report_dir/drt_tracks.txt w]
-source [file dirname [info script]]/track_repair.tcl
-close $report
-if {$track_departures} { error "$track_departures met4 shapes still lie on reserved tracks outside their own stubs" }
 
 # Antenna faults were repaired at global route; the router's count is
 # reported here and left to the ECO stage.

@@ -3,7 +3,7 @@ source [file dirname [info script]]/late.tcl
 source [file dirname [info script]]/route.tcl
 
 read_corner_libraries
-read_db $run_dir/5_2_route.odb
+read_db $run_dir/5_2_tracks.odb
 dont_use_cells
 # WEAK BUFFERS
 # The design repair takes the weakest buffers as repeaters, and on a net
