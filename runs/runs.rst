@@ -816,6 +816,20 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
        3 slew pins of one net at 1.90 ns left
      - 68,188; lanes 12,961 and 12,972; 50.8 % at global placement
      - route-r20.rst
+   * - R21
+     - f003029 (main's RTL, 6676188) from an empty build folder
+     - ``make signoff``, 16:51 UTC on 29 December 2026: synthesis to global
+       route; the detailed route ended with 0 violations, then its
+       in-session reserved-track repair laid the same jog three times and
+       the stage stopped without its database (repair moved to
+       ``route_tracks`` by c82a6a2)
+     - -0.447 at GRT after repair (R20 +0.045)
+     - -84.6 at GRT
+     - +0.069 ff at GRT
+     - 0
+     - 0 router violations; 1 reserved-track jog left
+     - 68,612 synthesized; lanes 13,163 and 13,222; 51.0 % after placement
+     - route-r21.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

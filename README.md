@@ -12,43 +12,54 @@ APB port holds enables, parameters and status. The block, `btrx`, is one flat
 level on sky130_fd_sc_hd with ten OpenRAM SRAM macros, at an 80 MHz sample
 clock.
 
-![Final layout of run R20 (make signoff of main's RTL, 569e9d6, from an empty folder), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; R19's is doc/images/route-r19-units.png and the release's (R11) doc/images/route-r11-units.png](doc/images/route-r20-units.png)
+![Final layout of run R20 (make signoff of 569e9d6's RTL from an empty folder; main's RTL is not laid out yet), cells coloured by unit (lanes red and purple, FFT orange, filter bank blue), macros grey; R19's is doc/images/route-r19-units.png and the release's (R11) doc/images/route-r11-units.png](doc/images/route-r20-units.png)
 
 ## State of main
 
-Main's RTL (commit 569e9d6) mends three faults of the lanes: the carrier
-offset estimate no longer takes the channel filter's onset or the
-preamble's start (an estimate needs a bounded change and a sample no
-weaker than an octave below the next, and two estimates that agree end
-it), an acquisition vote is no longer cleared by runs of equal bits, and
-the EDR decision takes out the bias of the linear interpolation by
-fraction, with a table per TAPS (plan, Frequency loop, Timing loop and
-Modes; model run M7). In the model's draws of isolated packets that switch
-on fast with the reset carrier threshold, 8 of 24,000 packets are missed
-against 185 before, and every EDR code is exact in every draw set at TAPS
-4, 5 and 6. On RTL every bench run passes but packets (8 of 79 sync words
-missed, 0 packets not exact), and the isolated-packet runs also pass with
-the block built at TAPS 4 and 6 (`make bench-taps`).
+Main's RTL (commit 6676188) mends three more faults of the lanes' search
+(plan, Timing loop): during the offset estimate only a symbol that makes
+an estimate steps the timing loop, so the filling filter's half-turn
+sample no longer takes the loop's largest step; a standing acquisition
+vote is cleared by a loop step of 32 or more, so a vote is not spent
+after the loop has moved the lane; and a pair read one sample later takes
+its boundary as the mean of the one from L and the one taken back from
+``s0``, so a turn of the phase at the sample that no slot reads is no
+longer missed. In the model's draws of isolated packets 1 of 24,000 that
+switch on fast and 1 of 85,320 earlier-draw packets are missed, against 8
+and 4 (model run M9). On RTL every bench run passes but packets (5 of 79
+sync words missed, 0 packets not exact, against 8 and 0), and the
+isolated-packet runs, with the new `acquire` case, also pass with the
+block built at TAPS 4 and 6 (`make bench-taps`).
 
-This RTL is laid out but not signed off yet. Run R20, `make signoff` of
-569e9d6's stage inputs from an empty build folder, was started twice: the
-first start reached its ECO and was lost with its machine; the second,
-on a new machine, gave the same figures up to detailed route (global
-route +0.045 ns of setup slack at ss after repair, no overflow; 2 router
-violations after detailed route, R19: 5) and ended its ECO in 7 rounds,
-finish, GDS and views. Its sign-off S-R20 ended SIGNOFF FAIL with 21
-checks passed (setup +0.067 ns at ss, hold +0.100 ns at ff, DRC, LVS, IR,
-antenna, routing) and three new failures: one net's slew, the `clk`
-port-register skew (0.676 ns, at most 0.5) and the rtl check, where
-synthesis recoded the lanes' new bias registers; the record check fails
-against the release's figures. After the ECO it has +0.067 ns of
-setup at ss and +0.100 ns of hold at ff on its own extraction, no net over
-the antenna ratio, and three slew pins of one net at 1.90 ns, which its
-fixes do not reach. Its synthesized netlist simulates as
-RTL (`runs/route-r20.rst`). The figures below of runs R19 and earlier
-come from the RTL of b603b8f.
+The flow since R20 closes the reserved-track crossings in a stage of its
+own after the detailed route (`route_tracks`), keeps SRAM read registers
+off the scan chains' ends (they are port registers there), lets the ECO
+split a net whose largest-size driver has a far load group, and maps the
+lanes' constant tables to logic in synthesis so that their registers keep
+the RTL's names. Each answers one failure of S-R20 (runs/route-r20.rst).
 
-Run R19 is the layout of that RTL: `make signoff` of commit b603b8f from
+Main's RTL is not laid out and signed off yet. Run R21, `make signoff` of
+commit f003029 from an empty build folder, reached the end of its
+detailed route with 0 router violations, but global route left setup
+missed by 0.447 ns at ss on FFT engine-to-store paths (R20 met it), and
+the reserved-track repair, then inside the detailed-route session, laid
+the same met4 jog again three times and stopped the stage without its
+database. The repair now runs in its own session (commit c82a6a2), where
+it closed both of R20's jogs with 0 markers. The stages through global
+route are kept in R21's build folder; the detailed route, the ECO and
+sign-off remain (runs/route-r21.rst). The sign-off figures below are
+S-R20's, of the RTL of 569e9d6.
+
+Run R20 is `make signoff` of 569e9d6's stage inputs from an empty build
+folder (second start): global route +0.045 ns of setup slack at ss after
+repair, no overflow, 2 router violations after detailed route, an ECO of
+7 rounds. Its sign-off S-R20 ended SIGNOFF FAIL with 21 checks passed
+(setup +0.067 ns at ss, hold +0.100 ns at ff, DRC, LVS, IR, antenna,
+routing) and failed electrical (three slew pins of one net at 1.90 ns),
+clocks (`clk` port-register skew 0.676 ns, at most 0.5), rtl (the
+recoded bias registers) and record (runs/route-r20.rst).
+
+Run R19 is the layout of the RTL of b603b8f: `make signoff` of that commit from
 an empty build folder, finished on the same folder from commit 2b40a9e,
 whose stage inputs are the same (`runs/route-r19.rst`). Its sign-off S-R19
 ended SIGNOFF FAIL with 24 checks passed. It meets setup (+0.096 ns at
@@ -265,29 +276,33 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 
 Open:
 
-- The sign-off of main's RTL (run R20): S-R20 fails electrical (three
-  slew pins), clocks (`clk` port-register skew 0.676 ns) and rtl (the
-  recoded bias registers), as listed in `signoff/pending`. The ECO leaves one net over the slew limit: a buf_16 whose
-  far loads lie about 300 um away, which neither upsizing nor the
-  far-buffer move reaches (`runs/route-r20.rst`).
-- The packets case (W2): on main's RTL 8 of 79 sync words missed and no
-  packet not exact (9 and 1 on the RTL of R19; model runs M4, M5 and M7;
-  channel 8's lost symbol of run M3 is mended), and with it coverage,
-  mutants and gatesim (22 of 24 items in S-R19).
-- Isolated packets still missed in search in the model's draws: 8 of
-  24,000 that switch on fast and 4 of 85,320 in the earlier draws (model
-  run M7). The one traced sits about 3/8 symbol off through the preamble
-  with too little contrast for a vote and no timing error, and the timing
-  loop then walks it across the half-symbol point inside the sync word.
-  Three changes of the acquisition vote and one of the timing error were
-  tried (model runs M7 and M8): 232, 15, 4 and 5 of 24,000 missing; the
-  vote rules lose other packets to a step inside the sync word or during
-  the offset estimate, and the timing error loses none of them but
-  corrupts three captures of the earlier draws. What is left is a timing
-  loop designed for acquisition as a whole, not tried.
-- No bench case fails on the RTL of R19 because of the acquisition vote's
-  clear rule alone: the case that showed it was not reproduced by the
-  project's stimulus (model run M7).
+- The layout and sign-off of main's RTL (run R21, runs/route-r21.rst):
+  detailed route, the new `route_tracks` stage, the ECO and sign-off
+  remain, and global route's setup miss of 0.447 ns at ss (FFT
+  engine-to-store paths, after a global placement at TNS -280 ns against
+  R20's -5) is not traced. S-R20's failures of electrical (three slew
+  pins), clocks (`clk` port-register skew 0.676 ns) and rtl (recoded bias
+  registers) are traced and answered in the flow, and the rule check's two
+  reserved-track shapes are closed by the `route_tracks` stage; none of
+  this is shown by a sign-off yet. They stand in `signoff/pending`.
+- The packets case (W2): on main's RTL 5 of 79 sync words missed and no
+  packet not exact (8 and 0 on 569e9d6; model runs M4, M7 and M9), and
+  with it coverage, mutants and gatesim.
+- Isolated packets still missed in the model's draws: 1 of 24,000 that
+  switch on fast (draw 1284 at TAPS 6, which the lane of 569e9d6 caught)
+  and 1 of 85,320 in the earlier draws (draw 171 at TAPS 4, missed
+  before too), traced in model run M9. In the first the estimate's first
+  value puts the lane about 0.4 symbol off and the second vote falls
+  short of its contrast until the first sync bit is decided wrong; in the
+  second a sync bit at a lowered pair is marginal at any boundary. A
+  quadratic boundary on lowered pairs, with lower error than the mean,
+  was measured and not taken.
+- The reported standing-vote and lowered-pair cases were reproduced only
+  as far as their traces match, and at the bench's noise of 0.3 LSB the
+  model's draws hold no packet that either of those two rules alone
+  decides; the `weak` case shows both on packets of about 4 LSB in 2.5
+  LSB of noise (model run M9). In such draws the vote rule also loses
+  some packets that a standing vote would catch.
 - Captures with a neighbour on air during the payload, as above.
 - Record (S-R20): the cell area, the synthesized cells (68,178), the wire
   length and the timed endpoints (65,886) of main's larger lanes are
@@ -297,18 +312,18 @@ Open:
   `rst_n` port net of R12 (traced; R11 has the same count), counted under
   both reset exceptions (trace T6).
   `--record` writes the figure again for a release.
-- The rule check's trunk shapes (2,359 in R19, 2,237 in R16; no
-  reserved-track shape in R19, 1 in R16 with the tracks stage out of the
-  chain), and the utilization (50.1 % at global placement of R19's
-  inputs), as listed. Trunk nets routed alone with met1 and met2
-  closed outside 1.5 um of their pins leave 174 trunk shapes against
-  1,686, but the router's repair passes route them again once the signal
-  nets are laid (1,873, trace T3).
+- The rule check's trunk shapes (2,356 in R20, 2,359 in R19, 2,237 in
+  R16) and the utilization (50.8 % at global placement in R20), as
+  listed. R20 also had 2 reserved-track shapes, which the detailed-route
+  `route_tracks` stage closes from commit c82a6a2. Trunk nets routed alone with met1
+  and met2 closed outside 1.5 um of their pins leave 174 trunk shapes
+  against 1,686, but the router's repair passes route them again once the
+  signal nets are laid (1,873, trace T3).
 - The placement stage's `buffer_ports` passes by an input whose only load
   is a buffer already; the ECO gives such inputs their edge buffer, and the
   fix in the placement stage waits for a run from placement.
 - Release 1.0 on main's flow and RTL: `make signoff` of a release commit
-  from a clean checkout once R20 ends, the integration notes with its
+  from a clean checkout once a run of main's RTL signs off, the integration notes with its
   figures, `--release` and `--record` remain.
 - The port check gets both corners' SPEF from `tools/signoff.sh` and fails
   when one is missing (commit 226f741); in R12's, R15's and R16's
@@ -328,10 +343,10 @@ macros. `.ci/run` installs what is missing from Debian's packages.
 | `make ci` | the test command: model self-checks, the bank-map, case and state-layout checks, the corner turn's unit testbench, the bench at TAPS 4 and 6, `signoff run --only lock,design,bench,coverage`, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench` | the bench through the sign-off command |
-| `make bench-taps` | the bench's clean, offset, onset and edrcode runs on the block built at TAPS 4 and at TAPS 6 (`tools/bench_taps.sh`; part of `make ci`) |
+| `make bench-taps` | the bench's runs of the clean, acquire, offset, weak, onset and edrcode cases on the block built at TAPS 4 and at TAPS 6 (`tools/bench_taps.sh`; part of `make ci`) |
 | `make unit` | the corner turn's directed unit testbench |
 | `make place` | synthesis, floorplan, scan, global and detailed placement into `build/flow/btrx/` (`FLOW_THREADS` sets the thread count, 8 by default) |
-| `make gds` | on through the clock trees, routing, ECO, fill and the GDS (`make tracks` runs the reserved-track repair alone, out of the chain) |
+| `make gds` | on through the clock trees, routing, the reserved-track repair (`route_tracks`), ECO, fill and the GDS (`make tracks` runs the same repair alone on an ECO database, out of the chain) |
 | `make views` | the hand-off views into `build/flow/btrx/handoff/`: GDS, LEF abstract, pin order, netlists with and without physical cells, SPEF and Liberty at ss, tt and ff, SDC per mode (`VIEWS_BUILD=no` uses the database already built) |
 | `make views-check` | the LEF against the GDS and each Liberty model against flat timing |
 | `make ir-sources` | regenerates the IR feed points from the final database |
