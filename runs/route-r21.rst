@@ -90,7 +90,10 @@ the cause is the placement: global placement already read TNS -280 ns
 against R20's -5. The run went on to detailed route, because the ECO's
 rounds have repaired larger misses on routed databases (R16 and R17:
 -0.892 ns before round 1, +0.128 after); this placement is not yet
-traced.
+traced. After the clock trees ``u_fft/u_engine_b`` has its cell centre at
+(872, 808) um and ``u_fft/u_store_b`` at (2289, 246) um, about 2 mm apart
+along the route, as in R20 ((790, 738) and (2351, 291)); the two lanes
+traded places between the runs.
 
 The reserved-track repair in the detailed-route session
 -------------------------------------------------------
