@@ -313,8 +313,8 @@ Open:
   both reset exceptions (trace T6).
   `--record` writes the figure again for a release.
 - The rule check's trunk shapes (2,356 in R20, 2,359 in R19, 2,237 in
-  R16) and the utilization (50.8 % at global placement in R20), as
-  listed. R20 also had 2 reserved-track shapes, which the detailed-route
+  R16) and the utilization (51.0 % after placement of main's RTL in
+  R21, 50.8 % in R20), as listed. R20 also had 2 reserved-track shapes, which the detailed-route
   `route_tracks` stage closes from commit c82a6a2. Trunk nets routed alone with met1
   and met2 closed outside 1.5 um of their pins leave 174 trunk shapes
   against 1,686, but the router's repair passes route them again once the
