@@ -1698,8 +1698,10 @@ All terms are in 1/8 phase LSB. With p0 and p1 the phases of ``s0`` and
 - boundary phase ``b = L + (dL m + 8) >> 4`` with ``dL = p0 - L``. On a
   lowered pair the sample between L and ``s0`` is read by no slot, and a
   boundary interpolated from L would miss a turn of the phase at that
-  sample, so b is taken back from ``s0`` along the pair's own change:
-  ``b = p0 + (dP (m - 16) + 8) >> 4`` with ``dP = p1 - p0``;
+  sample, so b is the mean of the boundary interpolated from L and the one
+  taken back from ``s0`` along the pair's own change:
+  ``b = L + (dL (48 + m) - 32 dP + 2 dP m + 32) >> 6`` with ``dP = p1 -
+  p0``;
 - decision change ``D = 8 (b - B) - F``; the GFSK bit of the previous
   symbol is 1 when D >= 0;
 - half-symbol changes ``u = 8 (p0 - L)`` and ``v = 8 (p1 - p0)``, each
