@@ -1646,15 +1646,20 @@ Centre and interpolation
 
 The centre t is kept in 1/256 sample from ``s0``, from -128 to 383, so it
 may stand up to an eighth of a sample outside the pair before the alignment
-changes. The fraction used for interpolation is ``m = clamp(t >> 4, 0, 15)``.
-The interpolated centre is, for I and Q alike,
+changes. The fraction is ``m = clamp(t >> 4, 0, 15)`` in the GFSK modes and
+``m = clamp(t >> 4, -2, 17)`` in the EDR modes, where a centre outside the
+pair is extrapolated along the pair's change rather than read at its end.
+The interpolated centre is, for I and Q alike and saturated to 16 bits,
 
 .. math::
 
    y = s_0 + \big((s_1 - s_0)\, m + 8\big) \gg 4
 
 In EDR modes the CORDIC takes y, in every other mode ``s0``; it always takes
-``s1`` as well.
+``s1`` as well. Beyond the pair the RTL forms the same value from the nearer
+sample, ``s1 + ((s1 - s0)(m - 16) + 8) >> 4`` for m of 16 and 17 and ``s0 +
+((s0 - s1)(-m) + 8) >> 4`` for m below 0, so that its products keep a 4-bit
+fraction.
 
 **Alignment.** After the timing update of a symbol, t refers to the next
 slot's pair at the same alignment a (``sym_align``). The lane folds it back
@@ -1780,8 +1785,17 @@ F has 9 bits, signed (+-125 kHz), and saturates.
   at most 15, is less than 2 below that of the next ``s1``). On a lowered
   pair p is the phase of ``s0``. While the channel filter fills, its
   output passes the prototype's negative outer lobes and can stand half a
-  turn from the carrier's phase, already above ``cfg_carrier_thr`` but far
-  weaker than the carrier, and those two limits keep such samples out.
+  turn from the carrier's phase, or on its way to it, already above
+  ``cfg_carrier_thr`` but far weaker than the carrier. The two limits keep
+  out most such samples, and the level rule below replaces an estimate
+  over the others.
+- Each estimate has a level, the lower of the magnitude levels of its two
+  newest ``s1``. An estimate whose level is at least 2 above that of the
+  last estimate made drops the earlier ones and counts as the first since
+  the low symbol, and the marker goes back to the newest place, so that
+  the symbol counts as the first modulated one if its ``|fb|`` or ``|fc|``
+  with the new F exceeds 40. GFSK has a constant envelope, so an estimate
+  over the carrier or the preamble replaces one over the filter's onset.
 - An estimate that lies within 12 of the last one made (23 kHz) gives
   ``F = 2 (d + d')``, the mean of the two. Otherwise it gives ``F = 4 d``
   if it is the first since the low symbol or comes before the modulation
@@ -1795,9 +1809,9 @@ F has 9 bits, signed (+-125 kHz), and saturates.
   made after that symbol, end them at once. Estimates on the preamble's
   start can agree with each other, but the next ones, over the
   alternating bits, are exact and replace them. The preamble and the
-  first sync bit alternate for five bits, so the last estimates lie
-  within them whatever the carrier's lead, and the sync word is decided
-  with the offset removed (model run M7).
+  first sync bit alternate for five bits, so with a carrier lead long
+  enough for the filter to fill the last estimates lie within them and the
+  sync word is decided with the offset removed (model runs M7 and M10).
 - In guard F holds, so the header's estimate reaches the EDR payload.
 - EDR payload: F moves by one unit towards the residual r, on symbols that
   hold the carrier, from the first payload symbol on.
@@ -1839,19 +1853,28 @@ EDR rates; C is the phase of the last centre. The code is the nearest one
 to c once the boundary between the two codes around c is moved by a bias:
 
 - ``k = (c >> 8) mod 8``, the code just below c;
-- ``b = ((A[m] W[k] + 4) >> 3) + B[m] s'``, with W = (3, 7, 7, 3, -3, -7,
-  -7, -3) the mean sine of codes k and k + 1 in eighths, s' the sign of the
-  last change (Timing loop) and A, B the tables below;
+- ``b = ((A[m] W[k] + 4) >> 3) + B[m] s' + ((C[m] V[k] F + 512) >> 10)``,
+  with W = (3, 7, 7, 3, -3, -7, -7, -3) and V = (7, 3, -3, -7, -7, -3, 3,
+  7) the mean sine and cosine of codes k and k + 1 in eighths, s' the sign
+  of the last change (Timing loop), A, B and C the tables below, read at
+  ``clamp(m, 0, 15)``;
 - ``code = ((c - b + 128) >> 8) mod 8``.
 
 The linear interpolation at fraction m reads the centre's phase turned by
 the two neighbouring changes, so that the measured change is off by about
 ``-2 a sin(c) + a sin(c') + a sin(c'')`` (c' the last change, c'' the next),
 with a largest at mid fraction; at the samples the prototype's
-pre-emphasis gives the same form with the opposite sign. The bias takes
-out the two known terms. It was fitted per TAPS on the model's clean
-draws 1 to 20 and checked on other draws (model run M7). The residual
-``r = c - 256 code`` modulo 2^11 is kept without the bias for both loops.
+pre-emphasis gives the same form with the opposite sign. At a carrier
+offset the channel filter is no longer symmetric about the signal, and
+each centre is turned further by an amount that follows F and the cosines
+of the changes around it. The bias takes out the known terms, the change's
+own sine, the last change's sign and F times the change's own cosine. The
+next change is not known when the code is decided, so its term stays in
+the error, about 25 in 1/8 LSB rms at m = 8 (model run M10). The tables are
+fitted per TAPS by least squares on the model's draws 1 to 20 with offsets
+up to 75 kHz and clock errors up to 20 ppm (``model/edr_window.py --bias
+--offset 75e3 --ppm 20``). The residual ``r = c - 256 code`` modulo 2^11 is
+kept without the bias for both loops.
 
 .. list-table:: Decision bias, 1/8 LSB, by fraction m = 0 to 15
    :header-rows: 1
@@ -1861,22 +1884,31 @@ draws 1 to 20 and checked on other draws (model run M7). The residual
      - values
    * - 4
      - A
-     - 12, 3, -5, -14, -21, -27, -30, -34, -36, -33, -32, -27, -21, -14, -6, 3
+     - 14, 2, -7, -16, -23, -28, -32, -35, -37, -35, -33, -29, -22, -14, -7, 5
    * - 4
      - B
-     - -6, -2, 2, 5, 8, 12, 13, 14, 14, 13, 12, 11, 7, 5, 2, -1
+     - -5, 0, 3, 7, 9, 11, 13, 14, 14, 13, 13, 11, 8, 5, 2, -3
+   * - 4
+     - C
+     - 3, -2, -6, -7, -8, -12, -13, -13, -14, -12, -13, -12, -10, -7, -5, 0
    * - 5
      - A
-     - 26, 19, 9, 1, -7, -12, -16, -19, -21, -20, -17, -13, -7, 1, 10, 18
+     - 28, 16, 6, -2, -9, -14, -19, -21, -24, -21, -19, -15, -8, -1, 7, 19
    * - 5
      - B
-     - -12, -8, -4, 0, 3, 6, 7, 8, 9, 7, 7, 5, 2, -1, -4, -8
+     - -11, -6, -3, 1, 3, 6, 7, 9, 9, 8, 7, 5, 2, 0, -3, -8
+   * - 5
+     - C
+     - 10, 5, 2, -1, -1, -5, -6, -7, -7, -6, -6, -5, -3, -1, 3, 6
    * - 6
      - A
-     - 29, 22, 13, 5, -3, -9, -13, -16, -18, -16, -14, -9, -3, 4, 13, 22
+     - 31, 19, 10, 2, -5, -11, -15, -18, -21, -18, -15, -12, -5, 2, 10, 21
    * - 6
      - B
-     - -13, -10, -5, -2, 1, 4, 5, 6, 7, 6, 5, 3, 0, -2, -4, -9
+     - -12, -8, -3, 0, 2, 5, 6, 7, 9, 7, 5, 4, 1, -2, -4, -9
+   * - 6
+     - C
+     - 11, 7, 4, 1, 1, -2, -5, -3, -6, -6, -5, -3, -1, 0, 4, 8
 
 **BR payload** adds the symbol's decision.
 
@@ -1950,16 +1982,16 @@ sample) in search, so that a zero field is the middle of the pair.
      - L >> 1
    * - 95:33
      - window, the last 63 decisions, bit 95 the newest; during the offset
-       estimate, bits 54:33 as below
+       estimate, bits 58:33 as below
 
 A low symbol leaves only a marker, a 1 in window bit 62 (state bit 95), and
 clears the rest of the window. While the carrier is unmodulated the marker
 stays there, and after that it moves down with the decisions, so the offset
-estimate runs while window bits 58:22 (state bits 91:55) are clear, and the
-carrier counts as unmodulated while bits 61:22 are. Until the marker has
-moved about 40 places no decision reaches bits 21:0, which meanwhile hold:
+estimate runs while window bits 58:26 (state bits 91:59) are clear, and the
+carrier counts as unmodulated while bits 61:26 are. Until the marker has
+moved about 36 places no decision reaches bits 25:0, which meanwhile hold:
 
-.. list-table:: Window bits 21:0 during the offset estimate
+.. list-table:: Window bits 25:0 during the offset estimate
    :header-rows: 1
 
    * - state bits
@@ -1979,6 +2011,8 @@ moved about 40 places no decision reaches bits 21:0, which meanwhile hold:
      - the estimates have ended on two that agree
    * - 54
      - the last estimate was made after the first modulated symbol
+   * - 58:55
+     - level of the last estimate made
 
 State bits 95:64 arrive three stages after bits 63:0 (Pipeline), so the lane
 forms the decision change, the timing error and fb and fc both with F and
@@ -2100,12 +2134,20 @@ Open points
   acquisition under neighbour leakage of about 16 dB is the cause (run
   M1).
 - Of isolated packets in the model's draws, 1 in 24,000 that switch on
-  fast and 1 in 85,320 of the earlier draws are missed (model run M9). In
-  the first the offset estimate's first value over the preamble's start
-  steps the lane to about 0.4 symbol off, where a second vote falls short
-  of its contrast until the first sync bit is decided wrong. In the second
-  a 1 between two 0s in the sync word falls on a lowered pair whose
-  boundary reads only +44 even with the missing sample.
+  fast and 1 in 85,320 of the earlier draws are missed (model runs M9 and
+  M10). In the first every sample of the onset is at the carrier's level,
+  and the timing loop's step on the first estimate, over the preamble's
+  start, takes the lane to about 0.4 symbol off (t = 160), where a second
+  vote falls short of its contrast until the first sync bit is decided
+  wrong. In the second a 1 between two 0s in the sync word falls on a
+  lowered pair whose boundary reads only +44 even with the missing sample.
+- The EDR decision does not take out the next change's part of the
+  interpolation error, about 25 in 1/8 LSB rms at mid fraction (model run
+  M10). No code of a clean isolated packet in the model's draws is wrong,
+  but a change between two large ones can be turned by more than half a
+  code, as in a 90 degree change between changes of 180 and -135 degrees
+  that read 29 degrees off before the bias in a draw whose packets overlap
+  and clip.
 - Captures are held exact only while the neighbouring channels are quiet
   after the headers; with a neighbour on air at about the same power during
   the payload, captured bits can be wrong.
@@ -2158,10 +2200,11 @@ The burst case moves the raw channel during the run, so its ``raw.hex``
 holds one run for each raw channel in turn: the converter sample at which
 the bench writes the run's channel into CTRL (0 for the first, whose channel
 is in ``apb.hex``), a word with the channel in bits 31:24 and the number of
-sample pairs in bits 23:0, then the pairs, ``s0`` first. The drift, align
-and rawdrift cases resample each packet for a symbol clock 40 ppm slow or
-fast against the sample clock, from the packet's first sample, and the slip
-case its three fast packets for 2,500 ppm. The offset case gives each packet
+sample pairs in bits 23:0, then the pairs, ``s0`` first. The drift and
+align cases resample each packet for a symbol clock 40 ppm slow or fast
+against the sample clock, from the packet's first sample, the rawdrift case
+its packet for 1,000 ppm slow and the slip case its three fast packets for
+2,500 ppm. The offset case gives each packet
 its own symbol clock error within 20 ppm, carrier offset within 75 kHz,
 modulation index from 0.28 to 0.35 and 0.5 to 2.5 us of carrier ahead of
 the preamble, and the clean case has EDR packets with ideal carrier and
@@ -2216,7 +2259,7 @@ chained only onto a test that passes.
      - stall, strong
      - a 100 us stall at full load: loss records, gap flags, drop count and
        the time record; one channel 18 times stronger than the rest
-   * - ``+test=apb``, seeds 1 and 2
+   * - ``+test=apb``, seeds 1, 2 and 3
      - workload
      - reset values, every register and unmapped address, enable bursts in
        mid-traffic, two passes with complementary enables
@@ -2232,6 +2275,11 @@ chained only onto a test that passes.
        0.28 to 0.35, clock errors up to 20 ppm, short carrier leads; weak
        packets in noise whose acquisition meets a pair read one sample
        later or a vote cast while the loop moves the lane
+   * - ``+then=transient +also=edroffset`` on seed 3
+     - transient, edroffset
+     - packets led by a weak turn-on transient away from the carrier's
+       phase, each caught and exact; EDR packets at 64 and 74 kHz off with
+       clipped converter parts, every code exact
    * - ``+test=resets``, seeds 1, 2 and 3
      - workload
      - rst_n alone, presetn alone and both together, one per seed: in
@@ -2249,7 +2297,7 @@ chained only onto a test that passes.
      - ``adc_agc`` and AGC_CODE against the window rule, a window change
    * - ``+then=rawdrift`` on seed 1
      - rawdrift
-     - raw records of a 40 ppm packet whose alignment rises and falls,
+     - raw records of a 1,000 ppm packet whose alignment rises and falls,
        equal to ``raw.hex`` from the first, and the packet exact
    * - ``+then=slip`` on seed 2
      - slip

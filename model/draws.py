@@ -24,7 +24,8 @@ def level(rng, amplitude):
     return low if low == high else float(np.exp(rng.uniform(np.log(low), np.log(high))))
 
 
-def draw(options, seed):
+def draw(options, seed, only=None):
+    """Packets and samples of one draw; with only, the packets on those channels alone go on air."""
     rng = np.random.default_rng(seed)
     kinds = options.kinds.split(",")
     packets = []
@@ -40,9 +41,10 @@ def draw(options, seed):
             first = start + rise + lead + int(rng.integers(0, 3 * band.SYMBOL))
             length = int(rng.choice(LENGTHS[kind])) if options.long else (
                 int(rng.choice([2, 5, 8, 11, 14])) if kind == "3-DH1" else None)
+            high = float(rng.choice([-1, 1]) * rng.uniform(options.least, options.offset)) if options.least else None
             packet = band.make_packet(rng, channel, kind, first, payload_bytes=length,
                                       guard_us=float(rng.uniform(*options.guard)),
-                                      offset_hz=float(rng.uniform(-options.offset, options.offset)),
+                                      offset_hz=high if options.least else float(rng.uniform(-options.offset, options.offset)),
                                       lead=lead, index=float(rng.uniform(*options.index)), rise=rise,
                                       amplitude=level(rng, options.amplitude))
             errors[channel] = float(rng.uniform(-options.ppm, options.ppm)) * 1e-6
@@ -51,6 +53,8 @@ def draw(options, seed):
         start = end + 10 * band.SYMBOL
     samples = start + 10 * band.SYMBOL
 
+    if only is not None:
+        packets = [packet for packet in packets if packet.channel in only]
     signal = gen_cases.drifted_band(packets, samples, errors)
     signal += rng.normal(0, options.noise, samples) + 1j * rng.normal(0, options.noise, samples)
     i_samples, q_samples, _ = band.quantize(signal, 1.0)
@@ -120,6 +124,7 @@ def parser():
     parser.add_argument("--count", type=int, default=80, help="packets per draw")
     parser.add_argument("--kinds", default="2-DH1,3-DH1")
     parser.add_argument("--offset", type=float, default=0.0, help="largest carrier offset, Hz")
+    parser.add_argument("--least", type=float, default=0.0, help="smallest carrier offset, Hz, either sign")
     parser.add_argument("--index", type=float, nargs=2, default=[bt.GFSK_INDEX, bt.GFSK_INDEX])
     parser.add_argument("--ppm", type=float, default=0.0, help="largest symbol clock error")
     parser.add_argument("--lead", type=float, nargs=2, default=[0.5, 2.5], help="carrier lead, us")

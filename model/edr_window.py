@@ -17,6 +17,7 @@ SWEEP = range(-256, 257, 16)
 SETTLED = range(30, 50)
 BIAS_FROM = 20                  # first payload symbol of the bias fit, the loop settled
 CODE_SINE = (0, 3, 4, 3, 0, -3, -4, -3)         # sine of each code, in quarters
+CODE_COSINE = (4, 3, 0, -3, -4, -3, 0, 3)
 
 
 def centre(field, mode, align):
@@ -59,13 +60,13 @@ def run_lane(stream, channel, first_pair, config, want, shift=None):
             if symbol >= len(want):
                 break
             time = lane.time_value(before["time"], mode)
-            fraction = max(0, min(15, time >> 4))
+            fraction = lane.edr_fraction(time)
             phase = lane.cordic(lane.interpolate(s0, s1, fraction))[0]
             change = lane.phase_change(phase, before["centre"], before["freq"])
-            code = lane.dpsk_decide(config.taps, fraction, change, before["sign"])
+            code = lane.dpsk_decide(config.taps, fraction, change, before["sign"], before["freq"])
             payload.append(time - 256 * align)
             residual = lane.signed(change - (want[symbol] << 8), 11)
-            residuals.append((symbol, fraction, residual))
+            residuals.append((symbol, fraction, residual, before["freq"]))
             if code != want[symbol]:
                 wrong.append((symbol, code, want[symbol], residual))
         elif switch is not None and mode not in (lane.MODE_GUARD, lane.MODE_EDR):
@@ -133,7 +134,7 @@ def bias_rows(options, seed):
     packets, symbols, config, first = channel_streams(options, seed)
 
     # fitted on the lane without a bias of its own
-    lane.BIAS_OWN[config.taps] = lane.BIAS_LAST[config.taps] = (0,) * 16
+    lane.BIAS_OWN[config.taps] = lane.BIAS_LAST[config.taps] = lane.BIAS_OFFSET[config.taps] = (0,) * 16
 
     rows = []
     for packet in packets:
@@ -141,26 +142,29 @@ def bias_rows(options, seed):
             continue
         want = packet.payload_codes
         stream = symbols[:, packet.channel].reshape(-1, 2)
-        for symbol, fraction, residual in run_lane(stream, packet.channel, first, config, want)[3]:
+        for symbol, fraction, residual, freq in run_lane(stream, packet.channel, first, config, want)[3]:
             if symbol >= BIAS_FROM:
-                rows.append((fraction, residual, CODE_SINE[want[symbol]], lane.code_sign(want[symbol - 1])))
+                rows.append((max(0, min(15, fraction)), residual, CODE_SINE[want[symbol]], lane.code_sign(want[symbol - 1]),
+                             freq * CODE_COSINE[want[symbol]]))
     return rows
 
 
 def fit_bias(rows):
-    """Least-squares decision bias by fraction: the residual on the change's sine and the last change's sign."""
+    """Least-squares decision bias by fraction: the residual on the change's sine, the last change's sign and F
+    times the change's cosine."""
     rows = np.array(rows, dtype=float)
-    own, last, spread = [], [], []
+    own, last, offset, spread = [], [], [], []
     for fraction in range(16):
         chosen = rows[rows[:, 0] == fraction]
-        design = np.column_stack([chosen[:, 2] / 4, chosen[:, 3]])
+        design = np.column_stack([chosen[:, 2] / 4, chosen[:, 3], chosen[:, 4] / 512])
         weights = np.linalg.lstsq(design, chosen[:, 1], rcond=None)[0]
         own.append(int(round(weights[0])))
         last.append(int(round(weights[1])))
-        left = chosen[:, 1] - design @ np.array([own[-1], last[-1]])
+        offset.append(int(round(weights[2])))
+        left = chosen[:, 1] - design @ np.array([own[-1], last[-1], offset[-1]])
         spread.append((len(chosen), np.sqrt(np.mean(chosen[:, 1] ** 2)), np.sqrt(np.mean(left ** 2)),
                        np.abs(chosen[:, 1]).max(), np.abs(left).max()))
-    return own, last, spread
+    return own, last, offset, spread
 
 
 def packet_report(options, seed, channel):
@@ -196,23 +200,26 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--settled", action="store_true", help="settled centre against the held window, by fraction")
     parser.add_argument("--bias", action="store_true", help="fit the EDR decision bias by fraction")
+    parser.add_argument("--offset", type=float, default=0.0, help="largest carrier offset, Hz")
+    parser.add_argument("--ppm", type=float, default=0.0, help="largest symbol clock error")
     options = parser.parse_args()
-    for name, value in (("count", 80), ("kinds", "2-DH1,3-DH1"), ("offset", 0.0), ("index", [0.32, 0.32]),
-                        ("ppm", 0.0), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", [15.0, 15.0]),
-                        ("noise", 0.3), ("rise", [0.0]), ("long", False), ("threshold", 0)):
+    for name, value in (("count", 80), ("kinds", "2-DH1,3-DH1"), ("index", [0.32, 0.32]), ("lead", [0.5, 2.5]), ("guard", [4.75, 5.25]), ("amplitude", [15.0, 15.0]),
+                        ("noise", 0.3), ("rise", [0.0]), ("long", False), ("threshold", 0), ("least", 0.0)):
         setattr(options, name, value)
     seeds = range(options.seeds[0], options.seeds[1] + 1)
     if options.bias:
         with Pool(options.jobs) as pool:
             rows = [row for rows in pool.starmap(bias_rows, [(options, seed) for seed in seeds]) for row in rows]
-        own, last, spread = fit_bias(rows)
+        own, last, offset, spread = fit_bias(rows)
         print(f"TAPS {options.taps}: {len(rows)} payload symbols from symbol {BIAS_FROM} in {len(seeds)} draws;"
               " residual in 1/8 LSB, rms and largest, as sent and less the fitted bias")
         for fraction, (count, rms, rms_left, worst, worst_left) in enumerate(spread):
-            print(f"  fraction {fraction:2d}: {count:5d} symbols, change {own[fraction]:+4d}, last {last[fraction]:+4d};"
+            print(f"  fraction {fraction:2d}: {count:5d} symbols, change {own[fraction]:+4d}, last {last[fraction]:+4d},"
+                  f" offset {offset[fraction]:+4d};"
                   f" rms {rms:5.1f} to {rms_left:5.1f}, largest {worst:4.0f} to {worst_left:4.0f}")
         print(f"    {options.taps}: {tuple(own)},")
         print(f"    {options.taps}: {tuple(last)},")
+        print(f"    {options.taps}: {tuple(offset)},")
         return
     if options.settled:
         with Pool(options.jobs) as pool:

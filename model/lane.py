@@ -76,7 +76,8 @@ OPEN_MODULATION = 5 << FREQ_FRAC        # |fb| or |fc| above it: the carrier is 
 OPEN_LIMIT = 48                 # |p - P| above it, phase LSB: no estimate (the channel filter's onset)
 OPEN_AGREE = 12                 # |p - P| of two estimates in a row within it, phase LSB: F moves
 OPEN_RISE = 2                   # P's magnitude this many octaves below the next one: no estimate
-SCRATCH = 22                    # window bits that hold the estimate's fields
+OPEN_STRONGER = 2               # an estimate this many octaves above the last one made: earlier ones dropped
+SCRATCH = 26                    # window bits that hold the estimate's fields
 SEARCH_GAIN = 1                 # T -= e >> gain, T in 1/256 sample, e in 1/8 LSB per sample
 TRACK_GAIN = 3
 EDR_GAIN = 1
@@ -85,24 +86,35 @@ VOTE_RATIO = 2
 STRONG_RATIO = 4
 STRONG_MARGIN = 8 << FREQ_FRAC
 HYSTERESIS = 32
+EDR_REACH = HYSTERESIS >> 4     # fraction steps beyond the pair that the EDR centre can stand
 STEP_LIMIT = 96                 # largest timing step of one symbol, 1/256 sample
 
 # EDR DECISION BIAS, 1/8 LSB by fraction m, per TAPS
 # The linear interpolation and the prototype turn each EDR change by an amount
 # that follows the sine of the change and the sign of the change before it.
 # The decision moves its boundaries by that amount, and the residual that the
-# loops take keeps it.
+# loops take keeps it. The tables are fitted by edr_window.py --bias on draws
+# with carrier offsets and clock errors.
 BIAS_OWN = {
-    4: (12, 3, -5, -14, -21, -27, -30, -34, -36, -33, -32, -27, -21, -14, -6, 3),
-    5: (26, 19, 9, 1, -7, -12, -16, -19, -21, -20, -17, -13, -7, 1, 10, 18),
-    6: (29, 22, 13, 5, -3, -9, -13, -16, -18, -16, -14, -9, -3, 4, 13, 22),
+    4: (14, 2, -7, -16, -23, -28, -32, -35, -37, -35, -33, -29, -22, -14, -7, 5),
+    5: (28, 16, 6, -2, -9, -14, -19, -21, -24, -21, -19, -15, -8, -1, 7, 19),
+    6: (31, 19, 10, 2, -5, -11, -15, -18, -21, -18, -15, -12, -5, 2, 10, 21),
 }
 BIAS_LAST = {
-    4: (-6, -2, 2, 5, 8, 12, 13, 14, 14, 13, 12, 11, 7, 5, 2, -1),
-    5: (-12, -8, -4, 0, 3, 6, 7, 8, 9, 7, 7, 5, 2, -1, -4, -8),
-    6: (-13, -10, -5, -2, 1, 4, 5, 6, 7, 6, 5, 3, 0, -2, -4, -9),
+    4: (-5, 0, 3, 7, 9, 11, 13, 14, 14, 13, 13, 11, 8, 5, 2, -3),
+    5: (-11, -6, -3, 1, 3, 6, 7, 9, 9, 8, 7, 5, 2, 0, -3, -8),
+    6: (-12, -8, -3, 0, 2, 5, 6, 7, 9, 7, 5, 4, 1, -2, -4, -9),
+}
+# A carrier offset makes the channel filter pass part of the signal's slope in
+# quadrature, which turns each change by an amount that follows the offset and
+# the cosine of the change. The third table holds it per unit of F / 128.
+BIAS_OFFSET = {
+    4: (3, -2, -6, -7, -8, -12, -13, -13, -14, -12, -13, -12, -10, -7, -5, 0),
+    5: (10, 5, 2, -1, -1, -5, -6, -7, -7, -6, -6, -5, -3, -1, 3, 6),
+    6: (11, 7, 4, 1, 1, -2, -5, -3, -6, -6, -5, -3, -1, 0, 4, 8),
 }
 BOUNDARY_SINE = (3, 7, 7, 3, -3, -7, -7, -3)    # mean sine of codes k and k + 1, 1/8
+BOUNDARY_COSINE = (7, 3, -3, -7, -7, -3, 3, 7)  # mean cosine of codes k and k + 1, 1/8
 
 # CORDIC
 CORDIC_ANGLE_BITS = 12
@@ -195,14 +207,19 @@ def cordic(sample):
 
 # INTERPOLATION
 def interpolate(s0, s1, fraction):
-    """s0 + fraction / 16 (s1 - s0), each part rounded half up."""
+    """s0 + fraction / 16 (s1 - s0), each part rounded half up and saturated to 16 bits."""
     out = 0
     for shift in (0, 16):
         a = signed(s0 >> shift, 16)
         b = signed(s1 >> shift, 16)
-        part = a + (((b - a) * fraction + 8) >> 4)
+        part = clamp(a + (((b - a) * fraction + 8) >> 4), 16)
         out |= (part & 0xFFFF) << shift
     return out
+
+
+def edr_fraction(time):
+    """Signed fraction of the EDR centre, -2 to 17: a centre outside the pair is extrapolated."""
+    return max(-EDR_REACH, min(15 + EDR_REACH, time >> 4))
 
 
 def lerp_phase(first, second, weight, shift):
@@ -224,10 +241,12 @@ def code_sign(code):
     return 0 if code in (0, 4) else (1 if code < 4 else -1)
 
 
-def dpsk_decide(taps, fraction, change, last_sign):
+def dpsk_decide(taps, fraction, change, last_sign, freq):
     """DPSK code, the boundary between the two nearest codes moved by the mean of their bias."""
+    fraction = max(0, min(15, fraction))
     lower = (change >> 8) & 7
     shift = ((BIAS_OWN[taps][fraction] * BOUNDARY_SINE[lower] + 4) >> 3) + BIAS_LAST[taps][fraction] * last_sign
+    shift += (BIAS_OFFSET[taps][fraction] * BOUNDARY_COSINE[lower] * freq + 512) >> 10
     return dpsk_code(change - shift)
 
 
@@ -314,9 +333,9 @@ def time_field(time, mode):
 def _realign(time, align):
     """Fold the next centre into the next pair: (time, align, move, lost).
 
-    The centre may stand up to an eighth of a sample outside the pair, with
-    the fraction held at the pair's end, so that a centre near a sample does
-    not change the alignment on every symbol.
+    The centre may stand up to an eighth of a sample outside the pair, so that
+    a centre near a sample does not change the alignment on every symbol. GFSK
+    modes hold the fraction at the pair's end there, EDR modes extrapolate.
     """
     if time >= 256 + HYSTERESIS:
         if align > 0:
@@ -364,7 +383,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         freq = v["freq"]
         bound = v.get("bound", 0)
         late = v.get("late", 0)
-    fraction = max(0, min(15, time >> 4))
+    fraction = edr_fraction(time) if edr else max(0, min(15, time >> 4))
     window_in = v.get("window", 0)
 
     # phases and carrier
@@ -405,15 +424,26 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     last_change = signed(bits_of(window_in, 9, 7), 7)
     closed = bits_of(window_in, 20, 1)
     last_after = bits_of(window_in, 21, 1)      # the last estimate came after the first modulated symbol
+    last_level = bits_of(window_in, 22, 4)
+    level = min(15, max(0, magnitude1.bit_length() - 2))
     agreed = 0
     estimated = 0
     made = 0
     change_out = last_change
+    level_out = last_level
+    restart = 0
     if fast and carrier and bits_of(window_in, 7, 1) and v["move"] in (MOVE_NONE, MOVE_LOWERED):
         newest = phase1 if v["move"] == MOVE_NONE else phase0
         earlier = bits_of(window_in, 0, 7) << 1
         change = signed(newest - earlier, PHASE_BITS)
         made = int(abs(change) <= OPEN_LIMIT)
+
+        # The filling filter's samples are far weaker than the carrier that follows them, so an
+        # estimate over clearly stronger samples drops every earlier one and starts afresh.
+        estimate_level = min(level, bits_of(window_in, 16, 4))
+        restart = made and estimate_level >= last_level + OPEN_STRONGER
+        if restart:
+            had_estimate, closed, last_after = 0, 0, 0
         if made and not closed and had_estimate and abs(change - last_change) <= OPEN_AGREE:
             freq = (change + last_change) << 1
             estimated = 1
@@ -423,6 +453,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
             estimated = 1
         if made:
             change_out = change
+            level_out = estimate_level
     modulated = 0
 
     if not edr:
@@ -460,7 +491,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
         vote = v.get("vote", 0)
         lock = v.get("lock", 0)
         plausible = abs(decision_change) < FREQ_IMPLAUSIBLE
-        if opening and plausible and (had_estimate or estimated) and max(abs(at_boundary), abs(at_centre)) > OPEN_MODULATION:
+        if (opening or restart) and plausible and (had_estimate or estimated) and max(abs(at_boundary), abs(at_centre)) > OPEN_MODULATION:
             modulated = 1
         # a vote stands only while the loop leaves the lane where it was cast
         moved = mode == MODE_SEARCH and abs(step) >= VOTE_HOLD
@@ -501,7 +532,7 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
     else:
         # EDR phase change on the interpolated centre
         change = phase_change(phase0, v["centre"], freq)
-        code = dpsk_decide(cfg.taps, fraction, change, v["sign"])
+        code = dpsk_decide(cfg.taps, fraction, change, v["sign"], freq)
         if index == SYNC_LAST:
             code = _sync_expect(SYNC_LAST)
         residual = signed(change - (code << 8), 11)
@@ -583,19 +614,20 @@ def symbol(state, s0, s1, align, cfg, channel, fresh=0, ok=1):
             move = MOVE_INVALID if move == MOVE_NONE else move
 
     if fast and next_mode == MODE_SEARCH and not low:
-        if opening and not modulated:
+        if (opening or restart) and not modulated:
             window = 1 << 62
+        elif restart:
+            window = (1 << 61) | (bits << 62)
         # the channel filter's onset: P's sample far weaker than the next one
-        level = min(15, max(0, magnitude1.bit_length() - 2))
         rising = level >= bits_of(window_in, 16, 4) + OPEN_RISE
         following = carrier and v["move"] == MOVE_NONE and not raised and not rising
         window = (window & ~((1 << SCRATCH) - 1)) | (late >> 1) | (int(following) << 7) | ((had_estimate | estimated) << 8)
         # Two estimates that agree, both made after the first modulated symbol, end them. One
         # made on that symbol can straddle the preamble's start, and so can its successor.
-        after = int(not opening)
+        after = int(not opening and not restart)
         closed |= agreed and after and last_after
         last_after = after if made else last_after
-        window |= ((change_out & 0x7F) << 9) | (level << 16) | (closed << 20) | (last_after << 21)
+        window |= ((change_out & 0x7F) << 9) | (level << 16) | (closed << 20) | (last_after << 21) | (level_out << 22)
 
     # request
     if next_mode != MODE_SEARCH:
@@ -676,7 +708,7 @@ def check():
 # The RTL holds the bias tables as one 128-bit constant per table and TAPS, entry m in bits
 # 8m+7:8m.
 RTL_UPDATE = Path(__file__).resolve().parent.parent / "rtl" / "lane_update.sv"
-BIAS_CHECKS = 6
+BIAS_CHECKS = 9
 
 
 def check_rtl_bias(path):
@@ -685,7 +717,7 @@ def check_rtl_bias(path):
     except OSError as error:
         return [f"{path.name}: {error.strerror}"]
     failures = []
-    for name, table in (("OWN", BIAS_OWN), ("LAST", BIAS_LAST)):
+    for name, table in (("OWN", BIAS_OWN), ("LAST", BIAS_LAST), ("OFFSET", BIAS_OFFSET)):
         for taps, values in table.items():
             found = re.search(rf"localparam logic \[127:0\] BIAS_{name}_{taps} = 128'h([0-9a-f]{{32}});", text)
             wanted = "".join(f"{value & 0xFF:02x}" for value in reversed(values))

@@ -101,11 +101,16 @@ module lane #(
 
   // CENTRE FRACTION AND INTERPOLATION
 
-  // The fraction is the centre's sixteenth within the pair, held at the pair's ends while
-  // the centre stands outside it. Other modes interpolate at fraction 0, which gives s0 exactly.
+  // The fraction is the centre's sixteenth within the pair. GFSK modes hold it at the pair's
+  // ends while the centre stands outside; EDR modes read up to two sixteenths beyond them
+  // (t of -32 to 287), so the interpolation there runs from the nearer sample of the pair
+  // along the pair's change. Other modes interpolate at fraction 0, which gives s0 exactly.
   logic [2:0]        in_mode;
   logic signed [9:0] in_time;
+  logic signed [5:0] reach;       // t >> 4 within -2 to 17
   logic [3:0]        fraction;
+  logic              from_s1;
+  logic              backward;
   logic              in_edr;
 
   assign in_mode = in_state[2:0];
@@ -117,20 +122,35 @@ module lane #(
     end else begin
       in_time = 10'(signed'({1'b0, 9'({in_state[10:3] + 8'd128, 1'b0})})) - 10'sd128;
     end
-    if (in_time < 10'sd0) begin
-      fraction = 4'd0;
-    end else if (in_time >= 10'sd256) begin
-      fraction = 4'd15;
+    if (in_time < -10'sd32) begin
+      reach = -6'sd2;
+    end else if (in_time >= 10'sd288) begin
+      reach = 6'sd17;
     end else begin
-      fraction = in_time[7:4];
+      reach = 6'(in_time >>> 4);
+    end
+    from_s1 = 1'b0;
+    backward = 1'b0;
+    if (reach < 6'sd0) begin
+      fraction = 4'(-reach);
+      backward = 1'b1;
+    end else if (reach >= 6'sd16) begin
+      fraction = 4'(reach - 6'sd16);
+      from_s1 = 1'b1;
+    end else begin
+      fraction = 4'(reach);
     end
   end
 
   logic [3:0]  fraction_reg;
+  logic        from_s1_reg;
+  logic        backward_reg;
 
   always_ff @(posedge clk) begin
     if (stage[1]) begin
       fraction_reg <= in_edr ? fraction : 4'd0;
+      from_s1_reg <= in_edr && from_s1;
+      backward_reg <= in_edr && backward;
     end
   end
 
@@ -142,6 +162,8 @@ module lane #(
     .s0       (in_s0),
     .s1       (in_s1),
     .fraction (fraction_reg),
+    .from_s1  (from_s1_reg),
+    .backward (backward_reg),
     .centre   (centre)
   );
 

@@ -5,28 +5,35 @@ module lane_interp (
   input  logic [31:0] s0,
   input  logic [31:0] s1,
   input  logic [3:0]  fraction,
-  output logic [31:0] centre       // s0 + ((s1 - s0) fraction + 8) >> 4, a cycle after enable
+  input  logic        from_s1,     // the fraction counts from s1 (centre past the pair)
+  input  logic        backward,    // the fraction counts back from s0 (centre before the pair)
+  output logic [31:0] centre       // s0 + ((s1 - s0) m + 8) >> 4, saturated, a cycle after enable
 );
 
   // DIFFERENCE AND PARTIAL PRODUCTS
 
-  // Each part is s0 16 + (s1 - s0) fraction + 8 in one carry-save sum, with
+  // Each part is base 16 + difference fraction + 8 in one carry-save sum, with
   // the four products of the fraction's bits as shifted copies of the difference.
+  // Past the pair the base is s1 (m - 16 from it); before it the difference turns.
+  logic [31:0] base;
   logic signed [16:0] diff_i;
   logic signed [16:0] diff_q;
   logic [5:0][21:0] rows_i;
   logic [5:0][21:0] rows_q;
 
-  assign diff_i = 17'(signed'(s1[15:0])) - 17'(signed'(s0[15:0]));
-  assign diff_q = 17'(signed'(s1[31:16])) - 17'(signed'(s0[31:16]));
+  assign base = from_s1 ? s1 : s0;
+  assign diff_i = backward ? 17'(signed'(s0[15:0])) - 17'(signed'(s1[15:0]))
+                           : 17'(signed'(s1[15:0])) - 17'(signed'(s0[15:0]));
+  assign diff_q = backward ? 17'(signed'(s0[31:16])) - 17'(signed'(s1[31:16]))
+                           : 17'(signed'(s1[31:16])) - 17'(signed'(s0[31:16]));
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       rows_i[k] = fraction[k] ? 22'(22'(diff_i) <<< k) : 22'd0;
       rows_q[k] = fraction[k] ? 22'(22'(diff_q) <<< k) : 22'd0;
     end
-    rows_i[4] = 22'(22'(signed'(s0[15:0])) <<< 4);
-    rows_q[4] = 22'(22'(signed'(s0[31:16])) <<< 4);
+    rows_i[4] = 22'(22'(signed'(base[15:0])) <<< 4);
+    rows_q[4] = 22'(22'(signed'(base[31:16])) <<< 4);
     rows_i[5] = 22'd8;
     rows_q[5] = 22'd8;
   end
@@ -83,9 +90,25 @@ module lane_interp (
     .sum      (total_q)
   );
 
-  logic [7:0] unused_total;
+  // SATURATION
 
-  assign unused_total = {total_i[21:20], total_i[3:0], total_q[21:20]} ^ {2'b00, total_q[3:0], 2'b00};
-  assign centre = {total_q[19:4], total_i[19:4]};
+  // Read beyond the pair, a part can pass the 16-bit range.
+  logic [15:0] centre_i;
+  logic [15:0] centre_q;
+  logic [7:0]  unused_total;
+
+  function automatic logic [15:0] saturate(input logic signed [17:0] part);
+    if (part > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (part < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return part[15:0];
+  endfunction
+
+  assign centre_i = saturate(signed'(total_i[21:4]));
+  assign centre_q = saturate(signed'(total_q[21:4]));
+  assign unused_total = {total_i[3:0], total_q[3:0]};
+  assign centre = {centre_q, centre_i};
 
 endmodule

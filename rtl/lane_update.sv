@@ -61,16 +61,20 @@ module lane_update #(
   localparam logic [12:0] SYNC_LAST = 13'd73;
   localparam logic [9:0]  SYNC_MINUS = 10'b0001101010;  // sync changes of -3 pi/4, change 0 in bit 0
 
-  // EDR decision bias by fraction, 1/8 LSB, entry m in bits 8m+7:8m (model/lane.py, BIAS_OWN
-  // and BIAS_LAST, which checks these lines)
-  localparam logic [127:0] BIAS_OWN_4 = 128'h03faf2ebe5e0dfdcdee2e5ebf2fb030c;
-  localparam logic [127:0] BIAS_OWN_5 = 128'h120a01f9f3efecebedf0f4f90109131a;
-  localparam logic [127:0] BIAS_OWN_6 = 128'h160d04fdf7f2f0eef0f3f7fd050d161d;
-  localparam logic [127:0] BIAS_LAST_4 = 128'hff0205070b0c0d0e0e0d0c080502fefa;
-  localparam logic [127:0] BIAS_LAST_5 = 128'hf8fcff02050707090807060300fcf8f4;
-  localparam logic [127:0] BIAS_LAST_6 = 128'hf7fcfe000305060706050401fefbf6f3;
+  // EDR decision bias by fraction, 1/8 LSB, entry m in bits 8m+7:8m (model/lane.py, BIAS_OWN,
+  // BIAS_LAST and BIAS_OFFSET, which checks these lines)
+  localparam logic [127:0] BIAS_OWN_4 = 128'h05f9f2eae3dfdddbdde0e4e9f0f9020e;
+  localparam logic [127:0] BIAS_OWN_5 = 128'h1307fff8f1edebe8ebedf2f7fe06101c;
+  localparam logic [127:0] BIAS_OWN_6 = 128'h150a02fbf4f1eeebeef1f5fb020a131f;
+  localparam logic [127:0] BIAS_LAST_4 = 128'hfd0205080b0d0d0e0e0d0b09070300fb;
+  localparam logic [127:0] BIAS_LAST_5 = 128'hf8fd0002050708090907060301fdfaf5;
+  localparam logic [127:0] BIAS_LAST_6 = 128'hf7fcfe01040507090706050200fdf8f4;
+  localparam logic [127:0] BIAS_OFFSET_4 = 128'h00fbf9f6f4f3f4f2f3f3f4f8f9fafe03;
+  localparam logic [127:0] BIAS_OFFSET_5 = 128'h0603fffdfbfafaf9f9fafbffff02050a;
+  localparam logic [127:0] BIAS_OFFSET_6 = 128'h080400fffdfbfafafdfbfe010104070b;
   localparam logic [127:0] BIAS_OWN = (TAPS == 4) ? BIAS_OWN_4 : ((TAPS == 6) ? BIAS_OWN_6 : BIAS_OWN_5);
   localparam logic [127:0] BIAS_LAST = (TAPS == 4) ? BIAS_LAST_4 : ((TAPS == 6) ? BIAS_LAST_6 : BIAS_LAST_5);
+  localparam logic [127:0] BIAS_OFFSET = (TAPS == 4) ? BIAS_OFFSET_4 : ((TAPS == 6) ? BIAS_OFFSET_6 : BIAS_OFFSET_5);
 
   // FIELDS BY MODE
 
@@ -251,15 +255,15 @@ module lane_update #(
   assign diff_pair = signed'(phase1 - phase0);
   assign diff_centre = signed'(phase0 - centre);
 
-  // In the first search symbols after a low one, window bits 21:0 (state bits 54:33) hold the
+  // In the first search symbols after a low one, window bits 25:0 (state bits 58:33) hold the
   // offset estimate's fields (plan, State layout). Bits 95:64 of the marker's region arrive
   // in stage 5, which confirms it.
-  logic        opening_low;     // window bits 30:22 clear
+  logic        opening_low;     // window bits 30:26 clear
   logic        estimate_ready;
   logic [7:0]  newest;
   logic signed [7:0] diff_open;  // change over four samples
 
-  assign opening_low = (mode == SEARCH) && (state[63:55] == 9'd0);
+  assign opening_low = (mode == SEARCH) && (state[63:59] == 5'd0);
   assign estimate_ready = opening_low && carrier && state[40] && ((move == MOVE_NONE) || (move == MOVE_LOWERED));
   assign newest = (move == MOVE_LOWERED) ? phase0 : phase1;
   assign diff_open = signed'(newest - {state[39:33], 1'b0});
@@ -359,12 +363,16 @@ module lane_update #(
   logic        open_agree;
   logic        open_first;
   logic signed [8:0]  open_freq;
+  logic [3:0]  open_level;       // the weaker of the newest s1 and the one before it
+  logic        open_stronger;    // two levels above the last estimate made: the earlier ones drop
 
   assign open_last = signed'(s1_state[48:42]);
   assign open_gap = 9'(s1_diff_open) - 9'(open_last);
   assign open_sum = s1_diff_open + 8'(open_last);
   assign open_made = s1_estimate_ready && (s1_diff_open <= 8'sd48) && (s1_diff_open >= -8'sd48);
-  assign open_first = !s1_state[41];
+  assign open_level = (s1_level1 < s1_state[52:49]) ? s1_level1 : s1_state[52:49];
+  assign open_stronger = {1'b0, open_level} >= {1'b0, s1_state[58:55]} + 5'd2;
+  assign open_first = !s1_state[41] || open_stronger;
   assign open_agree = !open_first && (open_gap <= 9'sd12) && (open_gap >= -9'sd12);
   assign open_freq = open_agree ? {open_sum, 1'b0} : {s1_diff_open[6:0], 2'b00};
 
@@ -390,14 +398,38 @@ module lane_update #(
   assign bias_minus3 = 7'((11'sd4 - own_3) >>> 3) + bias_sign;
   assign bias_minus7 = 7'((11'sd4 - own_7) >>> 3) + bias_sign;
 
+  // the offset's term for each boundary cosine (7, 3, -3 and -7 eighths), rounded
+  logic signed [4:0]  bias_offset;
+  logic signed [13:0] offset_1;
+  logic signed [16:0] offset_3;
+  logic signed [16:0] offset_7;
+  logic signed [5:0]  offset_plus3;
+  logic signed [5:0]  offset_plus7;
+  logic signed [5:0]  offset_minus3;
+  logic signed [5:0]  offset_minus7;
+
+  assign bias_offset = signed'(BIAS_OFFSET[8 * s1_fraction +: 5]);
+  assign offset_1 = 14'(bias_offset) * 14'(s1_freq);
+  assign offset_3 = 17'(offset_1) * 17'sd3;
+  assign offset_7 = 17'(offset_1) * 17'sd7;
+  assign offset_plus3 = 6'((offset_3 + 17'sd512) >>> 10);
+  assign offset_plus7 = 6'((offset_7 + 17'sd512) >>> 10);
+  assign offset_minus3 = 6'((17'sd512 - offset_3) >>> 10);
+  assign offset_minus7 = 6'((17'sd512 - offset_7) >>> 10);
+
   logic signed [13:0] s2_boundary_step;
   logic signed [12:0] s2_centre_step;
   logic signed [6:0]  s2_bias_plus3;
   logic signed [6:0]  s2_bias_plus7;
   logic signed [6:0]  s2_bias_minus3;
   logic signed [6:0]  s2_bias_minus7;
+  logic signed [5:0]  s2_offset_plus3;
+  logic signed [5:0]  s2_offset_plus7;
+  logic signed [5:0]  s2_offset_minus3;
+  logic signed [5:0]  s2_offset_minus7;
   logic signed [8:0]  s2_open_freq;
   logic        s2_open_made;
+  logic        s2_open_restart;
   logic        s2_open_agree;
   logic        s2_open_alone;
   logic signed [10:0] s2_before;
@@ -412,13 +444,18 @@ module lane_update #(
       s2_bias_plus7 <= bias_plus7;
       s2_bias_minus3 <= bias_minus3;
       s2_bias_minus7 <= bias_minus7;
+      s2_offset_plus3 <= offset_plus3;
+      s2_offset_plus7 <= offset_plus7;
+      s2_offset_minus3 <= offset_minus3;
+      s2_offset_minus7 <= offset_minus7;
       s2_before <= ahead;
       s2_slope <= slope;
       s2_edr_change <= edr_change;
       s2_open_freq <= open_freq;
       s2_open_made <= open_made;
-      s2_open_agree <= open_made && !s1_state[53] && open_agree;
-      s2_open_alone <= open_made && !s1_state[53] && !open_agree;
+      s2_open_restart <= open_made && open_stronger;
+      s2_open_agree <= open_made && (!s1_state[53] || open_stronger) && open_agree;
+      s2_open_alone <= open_made && (!s1_state[53] || open_stronger) && !open_agree;
     end
   end
 
@@ -445,16 +482,20 @@ module lane_update #(
   assign slope_early = 17'(s2_slope) * (17'(signed'({1'b0, s1_fraction})) - 17'sd8);
 
   // The boundary between the two codes nearest the change moves by the bias of their mean
-  // sine. The tenth sync change is decided as the expected +3 pi/4.
-  logic signed [6:0]  bias;
+  // sine and cosine. The tenth sync change is decided as the expected +3 pi/4.
+  logic signed [7:0]  bias;
   logic signed [10:0] biased_change;
 
   always_comb begin
     case (s2_edr_change[10:8])
-      3'd0, 3'd3: bias = s2_bias_plus3;
-      3'd1, 3'd2: bias = s2_bias_plus7;
-      3'd4, 3'd7: bias = s2_bias_minus3;
-      default:    bias = s2_bias_minus7;
+      3'd0:    bias = 8'(s2_bias_plus3) + 8'(s2_offset_plus7);
+      3'd1:    bias = 8'(s2_bias_plus7) + 8'(s2_offset_plus3);
+      3'd2:    bias = 8'(s2_bias_plus7) + 8'(s2_offset_minus3);
+      3'd3:    bias = 8'(s2_bias_plus3) + 8'(s2_offset_minus7);
+      3'd4:    bias = 8'(s2_bias_minus3) + 8'(s2_offset_minus7);
+      3'd5:    bias = 8'(s2_bias_minus7) + 8'(s2_offset_minus3);
+      3'd6:    bias = 8'(s2_bias_minus7) + 8'(s2_offset_plus3);
+      default: bias = 8'(s2_bias_minus3) + 8'(s2_offset_plus7);
     endcase
   end
 
@@ -514,6 +555,7 @@ module lane_update #(
   logic        s3_opening_low;
   logic signed [8:0]  s3_open_freq;
   logic        s3_open_made;
+  logic        s3_open_restart;
   logic        s3_open_agree;
   logic        s3_open_alone;
   logic [6:0]  s3_diff_open;
@@ -525,6 +567,7 @@ module lane_update #(
       s3_opening_low <= s1_opening_low;
       s3_open_freq <= s2_open_freq;
       s3_open_made <= s2_open_made;
+      s3_open_restart <= s2_open_restart;
       s3_open_agree <= s2_open_agree;
       s3_open_alone <= s2_open_alone;
       s3_diff_open <= s1_diff_open[6:0];
@@ -787,6 +830,7 @@ module lane_update #(
   logic        made;
   logic        estimated;
   logic        had_estimate;
+  logic        restart;
   logic        transition;
   logic        modulated;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -796,13 +840,14 @@ module lane_update #(
   assign opening = s3_opening_low && (high[30:0] == 31'd0);
   assign fast = s3_opening_low && (high[27:0] == 28'd0);
   assign near = s3_opening_low && (high[28:0] == 29'd0);
-  assign had_estimate = s3_state[41];
+  assign restart = fast && s3_open_restart;
+  assign had_estimate = s3_state[41] && !restart;
   assign made = fast && s3_open_made;
   assign estimated = fast && (s3_open_agree || (s3_open_alone && (near || !had_estimate)));
   assign chosen = estimated ? with_estimate : with_freq;
   assign transition = valid && (s3_mode != GUARD) && (s3_mode != END_BR) && (with_freq.decision != s3_last);
-  assign modulated = opening && (estimated ? (with_estimate.plausible && with_estimate.loud)
-                                           : (had_estimate && with_freq.plausible && with_freq.loud));
+  assign modulated = (opening || restart) && (estimated ? (with_estimate.plausible && with_estimate.loud)
+                                                      : (had_estimate && with_freq.plausible && with_freq.loud));
 
   logic signed [9:0]  step;
   logic        vote_next;
@@ -902,6 +947,7 @@ module lane_update #(
   logic signed [10:0] s5_sync_residual;
   logic        s5_sync_weighted;
   logic        s5_opening;
+  logic        s5_restart;
   logic        s5_fast;
   logic        s5_modulated;
   logic        s5_estimate_made;
@@ -915,6 +961,7 @@ module lane_update #(
   always_ff @(posedge clk) begin
     if (stage[5]) begin
       s5_opening <= opening;
+      s5_restart <= restart;
       s5_fast <= fast;
       s5_modulated <= modulated;
       s5_estimate_made <= had_estimate || (estimated && with_estimate.plausible);
@@ -1175,7 +1222,8 @@ module lane_update #(
   // A low symbol leaves only the marker in the window. While the carrier is unmodulated the
   // marker stays at the newest place; after that it moves with the decisions.
   logic [62:0] window_shifted;
-  logic [40:0] window_top;        // window bits 62:22
+  logic [36:0] window_top;        // window bits 62:26
+  logic [3:0]  estimate_level;
   logic        rising;
   logic        following;
   logic        after;             // the modulation began before this symbol
@@ -1184,7 +1232,16 @@ module lane_update #(
   logic [6:0]  last_change;
 
   assign window_shifted = {s5_bits[0], s5_state[95:34]};
-  assign window_top = (s5_opening && !s5_modulated) ? {1'b1, 40'd0} : window_shifted[62:22];
+  // A restart that finds the carrier modulated makes this symbol the first modulated one.
+  always_comb begin
+    if ((s5_opening || s5_restart) && !s5_modulated) begin
+      window_top = {1'b1, 36'd0};
+    end else if (s5_restart) begin
+      window_top = {s5_bits[0], 1'b1, 35'd0};
+    end else begin
+      window_top = window_shifted[62:26];
+    end
+  end
 
   // The channel filter's onset: a sample far weaker than the one two symbols later gives no
   // estimate, since its phase can stand half a turn from the carrier's.
@@ -1193,16 +1250,19 @@ module lane_update #(
 
   // Two estimates that agree, both made after the first modulated symbol, end the estimate.
   // One made on that symbol can straddle the preamble's start, and so can the next.
-  assign after = !s5_opening;
-  assign closed = s5_state[53] || (s5_agreed && after && s5_state[54]);
+  assign after = !s5_opening && !s5_restart;
+  assign closed = (s5_state[53] && !s5_restart) || (s5_agreed && after && s5_state[54]);
   assign last_after = s5_made ? after : s5_state[54];
   assign last_change = s5_made ? s5_diff_open : s5_state[48:42];
+  assign estimate_level = !s5_made ? s5_state[58:55]
+                        : ((s5_level1 < s5_state[52:49]) ? s5_level1 : s5_state[52:49]);
 
   always_comb begin
     if (search_reset) begin
       window_next = {1'b1, 62'd0};
     end else if (s5_fast) begin
-      window_next = {window_top, last_after, closed, s5_level1, last_change, s5_estimate_made, following, s5_late};
+      window_next = {window_top, estimate_level, last_after, closed, s5_level1, last_change, s5_estimate_made, following,
+                     s5_late};
     end else begin
       window_next = window_shifted;
     end
