@@ -9,7 +9,7 @@ import channelizer as ch
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 TAPS = (4, 5, 6)
-NAMES = ("clean", "offset", "onset", "edrcode", "acquire", "weak")
+NAMES = ("clean", "offset", "onset", "edrcode", "acquire", "weak", "transient", "edroffset")
 DEAD_LINES = 2                   # adc.hex lines 0 and 1 are never taken
 
 

@@ -24,8 +24,7 @@ def level(rng, amplitude):
     return low if low == high else float(np.exp(rng.uniform(np.log(low), np.log(high))))
 
 
-def draw(options, seed, only=None):
-    """Packets and samples of one draw; with only, the packets on those channels alone go on air."""
+def draw(options, seed):
     rng = np.random.default_rng(seed)
     kinds = options.kinds.split(",")
     packets = []
@@ -53,8 +52,6 @@ def draw(options, seed, only=None):
         start = end + 10 * band.SYMBOL
     samples = start + 10 * band.SYMBOL
 
-    if only is not None:
-        packets = [packet for packet in packets if packet.channel in only]
     signal = gen_cases.drifted_band(packets, samples, errors)
     signal += rng.normal(0, options.noise, samples) + 1j * rng.normal(0, options.noise, samples)
     i_samples, q_samples, _ = band.quantize(signal, 1.0)

@@ -460,11 +460,12 @@ def build_slip(rng):
     return case
 
 
-# A 3-DH5 packet on the raw channel, its symbol clock 40 ppm fast, at a start
-# where the model's alignment for the channel both rises and falls while the
-# packet is on air.
+# A 3-DH5 packet on the raw channel, its symbol clock 1,000 ppm slow, so that
+# the model's alignment for the channel both rises and falls while the packet
+# is on air. At 40 ppm a lane whose EDR centre is extrapolated past the pair
+# holds one alignment through the payload.
 RAWDRIFT_CHANNEL = 40
-RAWDRIFT_ERROR = 40e-6
+RAWDRIFT_ERROR = -1000e-6
 
 
 def build_rawdrift(rng):
@@ -750,6 +751,69 @@ def build_weak(rng):
     return case
 
 
+# One window of model/draws.py's draw 104 of EDR packets at large carrier
+# offsets: the 2-DH1 on channel 52 (-73.9 kHz, 13.1 LSB) and the 3-DH1 on
+# channel 28 (-64.0 kHz, 36.5 LSB), which together clip 29 converter parts
+# while both are on air. The lane
+# read channel 52's payload code 135 as 0 instead of 7 at TAPS 4 before its
+# decision bias took the offset's term out; alone on air it reads it right.
+def build_edroffset(rng):
+    return draw_windows("edroffset", ["--count", "8", "--amplitude", "10", "100", "--offset", "75e3", "--least", "60e3",
+                                      "--ppm", "20", "--long"], [(104, 0)])
+
+
+# Packets alone on their channels, one a window, each led by a weak turn-on
+# transient of the transmitter: a quarter of the carrier's amplitude at 0.3
+# turn from its phase, then a silence of 1 us before the power rises over
+# 0.5 us. The lane sees weak samples away from the carrier's phase ahead of
+# it, as from a filling channel filter, and an offset estimate over them
+# must give way to the ones over the carrier. Each window holds its packet's
+# noise from a seed of its own. Columns: channel, LAP, offset in Hz,
+# amplitude in converter LSB, index, clock error, lead in us, carrier phase
+# in 1/256 turn, first preamble sample modulo one symbol, transient length
+# in us, seed.
+TRANSIENT_PACKETS = [
+    (69, 0xE2F9D9, 23.0e3, 15.4, 0.32, 0.0, 0.4, 0, 0, 2.0, 7),
+    (44, 0xA1BD4F, 26.7e3, 15.4, 0.35, 1e-6, 1.0, 0, 0, 1.0, 7),
+    (44, 0xA1BD4F, 26.7e3, 15.4, 0.35, 1e-6, 1.0, 0, 40, 1.0, 7),
+]
+TRANSIENT_LEVEL = 0.25
+TRANSIENT_TURN = 0.3
+TRANSIENT_GAP = 1.0
+TRANSIENT_THRESHOLD = 256
+
+
+def build_transient(rng):
+    packets, parts = [], []
+    for (channel, lap, offset, level, index, error, lead, turn, grid, length, seed) in TRANSIENT_PACKETS:
+        first = START + 20 * band.SYMBOL
+        start = first + round((length + TRANSIENT_GAP + lead) * band.SYMBOL) + band.SYMBOL // 2 + grid
+        packet = band.make_packet(np.random.default_rng(seed), channel, "POLL", start, offset_hz=offset,
+                                  amplitude=level, lead=round(lead * band.SYMBOL), index=index,
+                                  rise=band.SYMBOL // 2)
+        packet.lap = lap
+        packet.access = bt.access_code(lap)
+        packet.phase = 2 * np.pi * turn / 256
+        span = band.SYMBOL * -(-(packet.end + 30 * band.SYMBOL) // band.SYMBOL)
+        wave = drifted_band([packet], span, {channel: error})
+        lit = np.arange(packet.first - round((length + TRANSIENT_GAP) * band.SYMBOL),
+                        packet.first - round(TRANSIENT_GAP * band.SYMBOL))
+        tone = (channel - 39) * 1e6 + offset
+        wave[lit] += TRANSIENT_LEVEL * level * np.exp(
+            1j * (2 * np.pi * tone * lit / band.SAMPLE_RATE + packet.phase + 2 * np.pi * TRANSIENT_TURN))
+        hiss = np.random.default_rng(seed + 1).normal(0.0, ISOLATED_NOISE, (2, span))
+        parts.append(wave + hiss[0] + 1j * hiss[1])
+        packets.append(packet)
+    offset = 0
+    for packet, part in zip(packets, parts):
+        packet.start += offset
+        offset += part.size
+    case = Case("transient", offset, packets)
+    case.notes["signal"] = np.concatenate(parts)
+    case.notes["threshold"] = TRANSIENT_THRESHOLD
+    return case
+
+
 BUILDERS = {
     "workload": (build_workload, 101),
     "packets": (build_packets, 1130),
@@ -769,6 +833,8 @@ BUILDERS = {
     "onset": (build_onset, 1602),
     "edrcode": (build_edrcode, 0),
     "acquire": (build_acquire, 3301),
+    "transient": (build_transient, 0),
+    "edroffset": (build_edroffset, 0),
     "weak": (build_weak, 0),
 }
 

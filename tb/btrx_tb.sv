@@ -2973,7 +2973,7 @@ module btrx_tb;
       "slip": begin
         checks.slips = 3;
         checks.slip_channel = '{10, 14, 18, -1};
-        checks.slip_record = '{11, 35, 42, -1};
+        checks.slip_record = '{11, 36, 42, -1};
       end
       "rawdrift": checks.raw_stream = 1'b1;
       "clean":    ;
@@ -2981,6 +2981,8 @@ module btrx_tb;
       "onset":    ;
       "edrcode":  ;
       "acquire":  ;
+      "transient": ;
+      "edroffset": ;
       "weak":     ;
       default:    return 1'b0;
     endcase

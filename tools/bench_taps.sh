@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 taps=${1:?usage: tools/bench_taps.sh TAPS}
 work=${BENCH_TAPS_WORK:-build/bench-taps}/$taps
-runs="+test=apb:+seed=1:+then=clean:+also=acquire +test=apb:+seed=2:+then=offset:+also=weak +test=resets:+seed=2:+then=onset:+also=edrcode"
+runs="+test=apb:+seed=1:+then=clean:+also=acquire +test=apb:+seed=2:+then=offset:+also=weak +test=apb:+seed=3:+then=transient:+also=edroffset +test=resets:+seed=2:+then=onset:+also=edrcode"
 
 for tool in verilator python3; do
     if ! command -v "$tool" >/dev/null 2>&1; then
