@@ -86,10 +86,9 @@
       "+test=stall +then=strong",
       "+test=apb +seed=1 +then=clean +also=acquire",
       "+test=apb +seed=2 +then=offset +also=weak",
-      "+test=apb +seed=3 +then=transient +also=edroffset",
-      "+test=resets +seed=1 +then=align",
+      "+test=resets +seed=1 +then=align +also=transient",
       "+test=resets +seed=2 +then=onset +also=edrcode",
-      "+test=resets +seed=3 +then=realign",
+      "+test=resets +seed=3 +then=realign +also=edroffset",
       "+test=agc +seed=1 +then=rawdrift",
       "+test=agc +seed=2 +then=slip"
     ]

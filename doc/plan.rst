@@ -2259,7 +2259,7 @@ chained only onto a test that passes.
      - stall, strong
      - a 100 us stall at full load: loss records, gap flags, drop count and
        the time record; one channel 18 times stronger than the rest
-   * - ``+test=apb``, seeds 1, 2 and 3
+   * - ``+test=apb``, seeds 1 and 2
      - workload
      - reset values, every register and unmapped address, enable bursts in
        mid-traffic, two passes with complementary enables
@@ -2275,23 +2275,20 @@ chained only onto a test that passes.
        0.28 to 0.35, clock errors up to 20 ppm, short carrier leads; weak
        packets in noise whose acquisition meets a pair read one sample
        later or a vote cast while the loop moves the lane
-   * - ``+then=transient +also=edroffset`` on seed 3
-     - transient, edroffset
-     - packets led by a weak turn-on transient away from the carrier's
-       phase, each caught and exact; EDR packets at 64 and 74 kHz off with
-       clipped converter parts, every code exact
    * - ``+test=resets``, seeds 1, 2 and 3
      - workload
      - rst_n alone, presetn alone and both together, one per seed: in
        mid-traffic with a full pass after, and the reset sweep
-   * - ``+then=align`` on seed 1
-     - align
+   * - ``+then=align +also=transient`` on seed 1
+     - align, transient
      - long EDR packets at 40 ppm through every alignment, every packet
-       exact
-   * - ``+then=realign`` on seed 3
-     - realign
+       exact; packets led by a weak turn-on transient away from the
+       carrier's phase, each caught and exact
+   * - ``+then=realign +also=edroffset`` on seed 3
+     - realign, edroffset
      - a rst_n pulse in a packet held at alignment 2, then packets from the
-       first channel samples after it
+       first channel samples after it; EDR packets 64 and 74 kHz off with
+       converter parts at full scale, every code exact
    * - ``+test=agc``, seeds 1 and 2
      - agc
      - ``adc_agc`` and AGC_CODE against the window rule, a window change

@@ -583,6 +583,21 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      -
      - model-m9.rst: 1 of 24,000 fast-rise packets missed against 8, 1 of
        85,320 earlier-draw packets against 4
+   * - M10
+     - 83fb626, rules tried in copies of the lane
+     - model: the offset estimate over a filling filter's onset (spliced
+       onsets, turn-on transients and the draws of M7 and M9) and the EDR
+       decision at a carrier offset (about 100,000 payload symbols a TAPS);
+       bench on RTL: every run passes but packets
+     -
+     -
+     -
+     -
+     -
+     -
+     - model-m10.rst: spliced onsets 14 to 40 of 40 missed against 2,
+       turn-on transients 16 of 576 against 0; worst EDR margin at TAPS 4
+       with offsets 16 against 31
    * - V1
      - f770224 to 43f0f01 (views and checks), on R4's final database
      - hand-off views and ``make views-check``: LEF and pins against the
