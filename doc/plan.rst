@@ -1584,7 +1584,7 @@ behind lane 0.
    * - 12
      - phase and carrier check of the first sample; unpacking of bits 63:0
        by mode, loss count, phase differences, the offset estimate's change
-       over four samples
+       over four samples, the product of F and the bias table C
    * - 13
      - products with the fraction, EDR change and decision bias, half-symbol
        changes

@@ -220,6 +220,12 @@ module lane_update #(
   assign head = f1.head;
   assign syms = f1.syms;
 
+  // The offset's product for the EDR decision bias is formed here, a stage ahead of the
+  // other bias terms, to keep the multiply off the path into stage 2.
+  logic signed [13:0] offset_product;
+
+  assign offset_product = 14'(signed'(BIAS_OFFSET[8 * fraction +: 5])) * 14'(freq);
+
   // the same fraction as the interpolator's, held at the pair's ends
   always_comb begin
     if (time_now < 10'sd0) begin
@@ -276,6 +282,7 @@ module lane_update #(
   logic [6:0]  s1_slot;
   logic [1:0]  s1_align;
   logic [3:0]  s1_fraction;
+  logic signed [13:0] s1_offset_product;
   logic signed [8:0] s1_freq;
   logic [7:0]  s1_bound;
   logic [7:0]  s1_late;
@@ -314,6 +321,7 @@ module lane_update #(
       s1_align <= align;
       s1_fraction <= fraction;
       s1_freq <= freq;
+      s1_offset_product <= offset_product;
       s1_bound <= bound;
       s1_late <= late;
       s1_centre <= centre;
@@ -399,8 +407,6 @@ module lane_update #(
   assign bias_minus7 = 7'((11'sd4 - own_7) >>> 3) + bias_sign;
 
   // the offset's term for each boundary cosine (7, 3, -3 and -7 eighths), rounded
-  logic signed [4:0]  bias_offset;
-  logic signed [13:0] offset_1;
   logic signed [16:0] offset_3;
   logic signed [16:0] offset_7;
   logic signed [5:0]  offset_plus3;
@@ -408,10 +414,8 @@ module lane_update #(
   logic signed [5:0]  offset_minus3;
   logic signed [5:0]  offset_minus7;
 
-  assign bias_offset = signed'(BIAS_OFFSET[8 * s1_fraction +: 5]);
-  assign offset_1 = 14'(bias_offset) * 14'(s1_freq);
-  assign offset_3 = 17'(offset_1) * 17'sd3;
-  assign offset_7 = 17'(offset_1) * 17'sd7;
+  assign offset_3 = 17'(s1_offset_product) * 17'sd3;
+  assign offset_7 = 17'(s1_offset_product) * 17'sd7;
   assign offset_plus3 = 6'((offset_3 + 17'sd512) >>> 10);
   assign offset_plus7 = 6'((offset_7 + 17'sd512) >>> 10);
   assign offset_minus3 = 6'((17'sd512 - offset_3) >>> 10);
