@@ -128,6 +128,16 @@ predictor from the pair's own ``s1``, worst residual 115 to 110; a
 three-point interpolation through the sample before the pair, raw worst
 error 126 to 84, with about 20 bits of state.
 
+On RTL
+------
+
+The bench at TAPS 5 on main (the trees of commits fbf7d67 and cb5651d) passes every run but
+packets (5 of 79 missing and 0 not exact, as before), and ``make
+bench-taps`` passes at TAPS 4 and 6. With the lanes of 4c8a6f1 and the same
+testbench and cases, ``+then=transient +also=edroffset`` fails: 2 of 3
+``transient`` packets missing at TAPS 5 and at TAPS 6, and 1 ``edroffset``
+packet not exact at TAPS 4.
+
 Not checked
 -----------
 

@@ -845,6 +845,18 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - 0 router violations; 1 reserved-track jog left
      - 68,612 synthesized; lanes 13,163 and 13,222; 51.0 % after placement
      - route-r21.rst
+   * - R22
+     - 287adbb (main's RTL, 83fb626) from an empty build folder
+     - ``make signoff`` to the ECO's first extraction, stopped by hand:
+       the lanes' EDR offset term in one stage misses setup by about 2 ns;
+       ``route_tracks`` closed both reserved-track jogs
+     - -2.051 at GRT after repair, -2.060 before the ECO
+     - -39.1 at GRT
+     - +0.064 ff at GRT
+     -
+     - one met1 short in the detailed route's report; 0 reserved-track jogs
+     - lanes 14,414 and 14,300; 51.9 % after placement
+     - route-r22.rst
    * - P7
      - 9cc1644 with ``edge_gap`` 16.32 um, on R12's synthesis, 6 threads
      - global route with four rows over the edge macros (two in R12);

@@ -16,39 +16,47 @@ clock.
 
 ## State of main
 
-Main's RTL (commit 6676188) mends three more faults of the lanes' search
-(plan, Timing loop): during the offset estimate only a symbol that makes
-an estimate steps the timing loop, so the filling filter's half-turn
-sample no longer takes the loop's largest step; a standing acquisition
-vote is cleared by a loop step of 32 or more, so a vote is not spent
-after the loop has moved the lane; and a pair read one sample later takes
-its boundary as the mean of the one from L and the one taken back from
-``s0``, so a turn of the phase at the sample that no slot reads is no
-longer missed. In the model's draws of isolated packets 1 of 24,000 that
-switch on fast and 1 of 85,320 earlier-draw packets are missed, against 8
-and 4 (model run M9). On RTL every bench run passes but packets (5 of 79
-sync words missed, 0 packets not exact, against 8 and 0), and the
-isolated-packet runs, with the new `acquire` case, also pass with the
-block built at TAPS 4 and 6 (`make bench-taps`).
+Main's RTL (commit 83fb626) mends two more faults of the lanes, on top of
+the three of commit 6676188 (the offset estimate's loop step, the standing
+vote and the lowered pair's boundary):
 
-The flow since R20 closes the reserved-track crossings in a stage of its
-own after the detailed route (`route_tracks`), keeps SRAM read registers
-off the scan chains' ends (they are port registers there), lets the ECO
-split a net whose largest-size driver has a far load group, and maps the
-lanes' constant tables to logic in synthesis so that their registers keep
-the RTL's names. Each answers one failure of S-R20 (runs/route-r20.rst).
+- An offset estimate over samples at least two magnitude levels above
+  those of the last estimate made drops the earlier estimates and starts
+  afresh (plan, Frequency loop). Weak samples of a filling channel filter
+  or a turn-on transient, away from the carrier's phase, no longer fix F
+  for the preamble. In the model, packets with such an onset ahead of the
+  carrier were missed 16 times in 576 at TAPS 5 and 6 and 14 to 40 times in
+  40 with spliced onsets; the mended lane misses none and 2 (model run
+  M10).
+- In the EDR modes a centre up to an eighth of a sample outside the pair
+  is extrapolated rather than read at the pair's end, and the decision
+  bias takes out a term in the carrier offset times the change's cosine
+  (plan, Centre and interpolation, and Modes). The worst decision margin at
+  TAPS 4 with offsets rises from 16 to 31 in 1/8 LSB (model run M10).
 
-Main's RTL is not laid out and signed off yet. Run R21, `make signoff` of
-commit f003029 from an empty build folder, reached the end of its
-detailed route with 0 router violations, but global route left setup
-missed by 0.447 ns at ss on FFT engine-to-store paths (R20 met it), and
-the reserved-track repair, then inside the detailed-route session, laid
-the same met4 jog again three times and stopped the stage without its
-database. The repair now runs in its own session (commit c82a6a2), where
-it closed both of R20's jogs with 0 markers. The stages through global
-route are kept in R21's build folder; the detailed route, the ECO and
-sign-off remain (runs/route-r21.rst). The sign-off figures below are
-S-R20's, of the RTL of 569e9d6.
+On RTL the bench passes every run but packets (5 of 79 sync words missed,
+0 packets not exact), and `make bench-taps` passes at TAPS 4 and 6. The new
+cases `transient` and `edroffset` fail with the lanes of 4c8a6f1 (2 of 3
+packets missed at TAPS 5 and 6, one packet with a wrong code at TAPS 4)
+and pass with main's.
+
+Main's RTL is not laid out and signed off yet, and the last finished
+layout is R20, of the RTL of 569e9d6. Run R22, `make signoff` of commit
+287adbb from an empty build folder, was stopped in its ECO: the product
+of the new offset term and its multiples sat in one pipeline stage of the
+lanes, and setup stood at -2.05 ns at ss after global route
+(runs/route-r22.rst). Commit cb5651d moves the product a stage earlier
+with the same values; it is not laid out yet. R22's detailed route and
+its `route_tracks` stage, which closed both reserved-track jogs, show the
+new stage working on a full run. Run R21, of the RTL of f003029, stopped
+in its detailed route (runs/route-r21.rst). The flow since R20 closes the
+reserved-track crossings in a stage of its own after the detailed route
+(`route_tracks`), keeps SRAM read registers off the scan chains' ends,
+lets the ECO split a net whose largest-size driver has a far load group,
+and maps the lanes' constant tables to logic in synthesis so that their
+registers keep the RTL's names. Each answers one failure of S-R20
+(runs/route-r20.rst); none is shown by a sign-off yet. The sign-off
+figures below are S-R20's, of the RTL of 569e9d6.
 
 Run R20 is `make signoff` of 569e9d6's stage inputs from an empty build
 folder (second start): global route +0.045 ns of setup slack at ss after
@@ -276,27 +284,40 @@ Closed on main's flow since the release (runs R12, R15 and R16):
 
 Open:
 
-- The layout and sign-off of main's RTL (run R21, runs/route-r21.rst):
-  detailed route, the new `route_tracks` stage, the ECO and sign-off
-  remain, and global route's setup miss of 0.447 ns at ss (FFT
-  engine-to-store paths, after a global placement at TNS -280 ns against
-  R20's -5) is not traced. S-R20's failures of electrical (three slew
+- The layout and sign-off of main's RTL: R22 missed setup by 2.05 ns at
+  global route on the lanes' offset term, which commit cb5651d retimes;
+  a full run of it remains (about seven hours from an empty folder).
+  In R21's placement of f003029 the FFT's `u_store_b` and `u_lane_b` sat
+  in the south-east corner about 1.4 mm from `u_engine_b` (-0.70 ns at
+  global placement); their nets are all inside the FFT, the untimed
+  placement of the scan stage puts them there too, and a target density
+  of 0.65 did not move them (-0.86 ns), so the FFT's arrangement stays to
+  be watched in the next run. S-R20's failures of electrical (three slew
   pins), clocks (`clk` port-register skew 0.676 ns) and rtl (recoded bias
-  registers) are traced and answered in the flow, and the rule check's two
-  reserved-track shapes are closed by the `route_tracks` stage; none of
-  this is shown by a sign-off yet. They stand in `signoff/pending`.
+  registers) are traced and answered in the flow; none of this is shown
+  by a sign-off yet. They stand in `signoff/pending`.
 - The packets case (W2): on main's RTL 5 of 79 sync words missed and no
   packet not exact (8 and 0 on 569e9d6; model runs M4, M7 and M9), and
   with it coverage, mutants and gatesim.
 - Isolated packets still missed in the model's draws: 1 of 24,000 that
   switch on fast (draw 1284 at TAPS 6, which the lane of 569e9d6 caught)
   and 1 of 85,320 in the earlier draws (draw 171 at TAPS 4, missed
-  before too), traced in model run M9. In the first the estimate's first
-  value puts the lane about 0.4 symbol off and the second vote falls
-  short of its contrast until the first sync bit is decided wrong; in the
-  second a sync bit at a lowered pair is marginal at any boundary. A
-  quadratic boundary on lowered pairs, with lower error than the mean,
-  was measured and not taken.
+  before too), traced in model runs M9 and M10. In the first every onset
+  sample is at the carrier's level, so the level rule does not act, and
+  the timing loop's step on the first estimate puts the lane about 0.4
+  symbol off; in the second a sync bit at a lowered pair is marginal at
+  any boundary. A quadratic boundary on lowered pairs, with lower error
+  than the mean, was measured and not taken.
+- The onsets of the two reported BR packets were not reproduced at the
+  converter with the project's 0.5 us power rise; the mend is shown on
+  their onset samples spliced into the channel stream and on turn-on
+  transients (the `transient` case), model run M10.
+- EDR decisions: the next change's part of the mid-pair interpolation
+  error is not taken out (about 25 in 1/8 LSB rms at m = 8). No clean
+  isolated packet of the model's draws has a wrong code at TAPS 4, 5 or 6,
+  but the three reported EDR packets were not rebuilt, and a 90 degree
+  change between changes of 180 and -135 degrees read 29 degrees off in
+  a draw whose converter clips (model run M10).
 - The reported standing-vote and lowered-pair cases were reproduced only
   as far as their traces match, and at the bench's noise of 0.3 LSB the
   model's draws hold no packet that either of those two rules alone
@@ -313,9 +334,9 @@ Open:
   both reset exceptions (trace T6).
   `--record` writes the figure again for a release.
 - The rule check's trunk shapes (2,356 in R20, 2,359 in R19, 2,237 in
-  R16) and the utilization (51.0 % after placement of main's RTL in
-  R21, 50.8 % in R20), as listed. R20 also had 2 reserved-track shapes, which the detailed-route
-  `route_tracks` stage closes from commit c82a6a2. Trunk nets routed alone with met1
+  R16) and the utilization (51.9 % after placement of main's RTL in
+  R22, 50.8 % in R20), as listed. R20 also had 2 reserved-track shapes;
+  the `route_tracks` stage closed both of R22's in one pass. Trunk nets routed alone with met1
   and met2 closed outside 1.5 um of their pins leave 174 trunk shapes
   against 1,686, but the router's repair passes route them again once the
   signal nets are laid (1,873, trace T3).
