@@ -868,6 +868,18 @@ ss and ff; sign-off runs (S-) give extracted figures in both modes.
      - not run
      - utilization 49.3 %
      - place-p7.rst
+   * - P8
+     - 5e1cb77's stage inputs (RTL of f003029), 8 and 4 threads
+     - global placement of R21 repeated and traced; density 0.65 and
+       stronger timing net weights on its scan database
+     - -0.701 (as R21), -0.864, -0.701
+     - -280.2, -94.5, -280.2
+     - not run
+     - not run
+     - not run
+     -
+     - place-p8.rst: the FFT's ``u_store_b`` stays in the south-east
+       corner in every case; nothing adopted
    * - T1
      - f753c69 with a ``[[retimed]]`` entry, on R8's build
      - ``signoff run --only rtl``: the lanes' unpaired registers traced to

@@ -291,7 +291,7 @@ Open:
   in the south-east corner about 1.4 mm from `u_engine_b` (-0.70 ns at
   global placement); their nets are all inside the FFT, the untimed
   placement of the scan stage puts them there too, and a target density
-  of 0.65 did not move them (-0.86 ns), so the FFT's arrangement stays to
+  of 0.65 did not move them (-0.86 ns; run P8), so the FFT's arrangement stays to
   be watched in the next run. S-R20's failures of electrical (three slew
   pins), clocks (`clk` port-register skew 0.676 ns) and rtl (recoded bias
   registers) are traced and answered in the flow; none of this is shown
